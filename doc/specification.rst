@@ -1,0 +1,222 @@
+busselton-mer specification
+===========================
+
+busselton-mer measures the modulation error ratio (MER) of an ISDB-T signal segment by segment and carrier by carrier, and hands one selected segment, deinterleaved, to the demapper. It takes one FFT bin every 11 cycles of its 89.40 MHz clock from the OFDM front end, which is 11 times the 512/63 MHz FFT sample clock, so the block keeps up with the front end in all three modes. The block is hardened flat on IHP SG13G2 with 16 SRAM macros and about 32,000 standard cells. Ports and registers are given in the interface document (Interface).
+
+Standard figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - FFT size
+     - Nc (active carriers)
+     - Carriers per segment (Ns)
+     - Data carriers per segment (Nd)
+     - Interleave lengths I (codes 0 to 3)
+   * - 1
+     - 2048
+     - 1405
+     - 108
+     - 96
+     - 0, 4, 8, 16
+   * - 2
+     - 4096
+     - 2809
+     - 216
+     - 192
+     - 0, 2, 4, 8
+   * - 3
+     - 8192
+     - 5617
+     - 432
+     - 384
+     - 0, 1, 2, 4
+
+Segment position p (0 to 12, from low frequency) holds carriers p Ns to p Ns + Ns - 1. Carrier Nc-1 lies above every segment and is a continual pilot. Positions 0 to 12 hold segment numbers 11, 9, 7, 5, 3, 1, 0, 2, 4, 6, 8, 10, 12. A frame is 204 symbols.
+
+Data flow
+---------
+
+Every unit works on a common slot of 11 cycles. The carrier tracker runs a free-running slot counter (phase 0 to 10) from reset, and each unit takes at most one cell per slot, moving it on at phase 0 of a later slot. Shared memories are accessed at fixed phases of the slot, so an access never waits for another unit of the datapath. Firmware accesses take the phases that the datapath leaves free. Every register-to-register path is single-cycle; there is no multicycle path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Takes
+     - Gives
+   * - carrier_tracker
+     - fe_ bins
+     - cells with class, PRBS bit, segment, layer and deinterleaver address
+   * - pilot_unit
+     - cells
+     - the same cells, after updating the pilot-column history
+   * - equalizer (with interpolator)
+     - cells
+     - equalized cells
+   * - tmcc_ac
+     - TMCC and AC1 cells
+     - frame position, decoded TMCC, parameters in use
+   * - mer_unit
+     - equalized data cells
+     - per-carrier and per-layer error power
+   * - freq_deinterleaver
+     - equalized data cells of the selected group
+     - the selected segment's cells in data carrier order
+   * - time_deinterleaver
+     - those cells
+     - dm_ output
+   * - axi_regs
+     - AXI4-Lite
+     - register file and memory windows
+
+Carrier tracker
+---------------
+
+Input
+~~~~~
+
+A bin with ``fe_valid`` is registered at the pin and taken into the pipeline at the next slot boundary. A bin whose carrier index is lower than the previous one, or the first bin after reset or enable, starts a symbol. ``BIN_COUNT`` counts every bin taken and ``SYMBOL_COUNT`` every symbol started. The tracker works in the mode of ``CONTROL.MODE``.
+
+Classes
+~~~~~~~
+
+Each carrier is one of six classes: data, scattered pilot (SP), continual pilot (CP), TMCC, AC1 and AC2. The special-carrier list gives CP, TMCC, AC1 and AC2 carriers. A carrier that is not on the list is a scattered pilot if its segment is coherent and its index k satisfies k mod 12 = 3 (s mod 4), where s is the symbol number counted from the frame start. Every other carrier is data. A carrier on the list keeps the list's class even in a coherent segment.
+
+Until the frame is locked, s mod 4 comes from the scattered-pilot phase search. In every symbol the tracker sums |I| + |Q| over the carriers with k mod 3 = 0 of coherent segments, in four sums by (k mod 12)/3. The phase with the largest sum is the SP phase of that symbol, and the next symbol's phase is one more, modulo 4. The search is locked (``STATUS.SP_LOCKED``) after two consecutive symbols agree with the prediction, and unlocked after two that disagree. Once the frame is locked, s mod 4 is the frame symbol number modulo 4.
+
+PRBS
+~~~~
+
+The pilot reference bit w(k) comes from an 11-bit shift register r[10:0] with the polynomial x^11 + x^9 + 1. At carrier 0 the register holds all ones. w(k) is r[0]. To advance, the register shifts toward bit 0 and bit 10 takes r[0] XOR r[2]. The register advances once per carrier index. A scattered or continual pilot transmits +4/3 where w(k) = 0 and -4/3 where w(k) = 1.
+
+Special-carrier list
+~~~~~~~~~~~~~~~~~~~~
+
+Firmware loads the table store (1024 words of 16 bits). Words 0 to 383 hold the intra-segment randomization table. Words 384 to 1023 hold the special-carrier list in ascending carrier order, each entry with the carrier index in bits 12:0 and the class in bits 15:13: 1 CP, 2 TMCC, 3 AC1, 4 AC2, 7 terminator. The list ends with a terminator or at word 1023. The tracker reads it once per symbol, entry by entry, ahead of the carriers. The list holds 640 entries, which covers mode 3 with all 13 segments differential (13 x 48 + 2 = 626).
+
+Segment types follow the parameters in use: a segment of a DQPSK layer is differential, every other segment coherent. When the parameters in use change the type of any segment, the list no longer matches the signal. The tracker then clears ``CONTROL.LIST_READY``, sets ``LIST_STALE``, and holds the block: MER accumulation stops and the time deinterleaver is kept in restart. A symbol is under hold when ``LIST_READY`` is 0 at its start, so the hold ends at the first symbol start after firmware has loaded the new list and set ``LIST_READY``. ``STATUS.HOLD`` shows the hold. ``LIST_READY`` is 0 after reset, so firmware must load the tables before the first measurement.
+
+Layers and groups
+~~~~~~~~~~~~~~~~~
+
+Layer A holds segment numbers 0 to nA-1, layer B the next nB numbers and layer C the next nC, with the counts from the parameters in use. With partial reception, segment number 0 forms an interleave group of its own. The other segments form two groups: the differential segments and the coherent segments. The rank of a segment in its group is the number of segments of the group with a lower segment number, and n_g is the number of segments in the group.
+
+Deinterleaver address
+~~~~~~~~~~~~~~~~~~~~~
+
+The data cells of a segment are counted in carrier order from 0, giving the data index r. A segment that yields more than Nd data cells in a symbol sets ``MAP_ERROR``, and its extra cells are left unmapped. Data cell r of the segment with number n, which has rank g in a group of n_g segments, came from the transmitter as follows:
+
+1. a = T(r), the randomization table entry r.
+2. b = (a + n) mod Nd, which undoes the intra-segment rotation.
+3. q = g Nd + b, the position in the inter-segment interleaver's output.
+4. The cell is data carrier j = floor(q / n_g) of the segment with rank i = q mod n_g in the same group.
+
+The cell's layer is that of segment rank i of the group. The deinterleaver address is i Nd + j. Only cells of the group that holds the selected segment are stored by the frequency deinterleaver. Firmware loads T with the table of the mode in use, T(r) for r from 0 to Nd-1.
+
+Selected segment
+~~~~~~~~~~~~~~~~
+
+``CONTROL.SEGMENT`` is taken at a symbol start. The tracker marks the first cell of each symbol with restart when the parameters in use or the selected segment differ from those of the previous symbol, when the symbol is under hold, or when the previous symbol was under hold. The restart flag travels with the symbol through the equalizer and the frequency deinterleaver to the time deinterleaver.
+
+Pilot unit
+----------
+
+For each scattered pilot, for the continual pilot at carrier Nc-1, and for the continual pilot at carrier 0 of each differential segment, the pilot unit removes the reference, p = x (1 - 2 w(k)), and updates the estimate of column c = k / 3:
+
+e(c) = e(c) + (p - e(c)) / 2^SMOOTH_SHIFT
+
+The estimates are kept as 16-bit I and Q with two fraction bits below the input LSB, two to a word of the pilot-column history (column c in word c / 2, the low 32 bits for even c). Estimates start from 0 after reset. The history is read and written at fixed phases of the slot. A column is valid if its carrier 3c lies in a coherent segment, if it is carrier 0 of a differential segment, or if it is carrier Nc-1. Other columns are never written.
+
+Interpolator and equalizer
+--------------------------
+
+The equalizer keeps each cell until its interpolation window is complete, that is until the pilot unit has processed carrier 3 (c + INTERP_TAPS/2), or carrier Nc-1 has arrived. Each cell of a symbol therefore leaves the equalizer a fixed number of carriers after it entered. The last cells of a symbol leave in the slots after carrier Nc-1, whether or not the next symbol has started.
+
+The interpolator computes the channel estimate h for carrier k = 3c + f. For f = 0, h = e(c). For f = 1 and f = 2 it is the sum over taps t = 0 to INTERP_TAPS-1 of C(f-1, t) e(c - INTERP_TAPS/2 + 1 + t), with C the 10-bit signed coefficients in units of 1/256. A tap column that is not valid takes the nearest valid column. Below column 0 this is column 0, above the last column it is the last column, and inside a differential segment it is the nearer of that segment's carrier-0 column and the next segment's carrier-0 column (the lower one on a tie). INTERP_TAPS/2 multiplier pairs serve the taps, each pair used for two taps in the slot. INTERP_TAPS is 8 unless the synthesis record says otherwise, and throughput does not depend on it.
+
+The equalizer divides each cell by its estimate:
+
+z = (4/3) x / h = (4/3) x conj(h) / |h|^2
+
+z is kept as 16-bit I and Q with 4096 standing for 1.0, the unit average power of every constellation. An estimate of zero gives z = 0. The equalized cell is accurate to within 2^-9 of the unit radius for estimates with |h| of at least 256 input LSB.
+
+TMCC and AC
+-----------
+
+Each TMCC and AC1 carrier is demodulated differentially against the same carrier in the previous symbol. The previous cell is kept in the 256x16 memory as 4-bit I and Q, each the input value shifted right by ``TMCC_SHIFT`` and saturated to -8 to 7, two cells to a word. The n-th TMCC or AC1 carrier of a symbol uses place n, which covers 364 places for mode 3 with all segments differential. The bit is 1 when the real part of x conj(previous) is negative. AC2 carriers are classified but not demodulated.
+
+The TMCC bit of a symbol is the majority of its TMCC carriers' bits (a tie gives 0). B0 is the reference. The frame is found when the last 16 bits equal 0011010111101110 or its inverse, the first bit received being the leftmost: that symbol is frame symbol 16. ``FRAME_LOCKED`` is set when the word is found and cleared after two frames in a row without it at symbol 16. Each change of ``FRAME_LOCKED`` sets ``LOCK_CHANGE``.
+
+At frame symbol 203 the parity is checked. B20 to B121 are the 102 information bits and B122 to B203 the 82 parity bits of the shortened (184,102) difference-set cyclic code with the generator x^82+x^77+x^76+x^71+x^67+x^66+x^56+x^52+x^48+x^40+x^36+x^34+x^24+x^22+x^18+x^10+x^4+1. The parity is the remainder of the information polynomial times x^82 divided by the generator, with B20 the highest power of the information and B122 the coefficient of x^81. A good frame updates ``TMCC_INFO`` and the good count, and a bad one the bad count and ``PARITY_ERROR``.
+
+Information fields (first bit is the most significant): B22 to B25 countdown, B27 partial reception, B28 to B40 layer A (modulation 3 bits, coding rate 3, interleave code 3, segments 4), B41 to B53 layer B, B54 to B66 layer C, B67 to B106 the next information with the same layout. Modulation codes are 0 DQPSK, 1 QPSK, 2 16QAM, 3 64QAM and 7 unused.
+
+Parameters in use
+~~~~~~~~~~~~~~~~~
+
+With ``PARAM_FORCE`` set, the parameters in use are ``PARAM_FORCED``. Otherwise they follow TMCC: a good frame whose current information differs from the parameters in use, or a good frame with countdown 0 and valid next information (next layer A modulation other than 7), sets the new parameters from the next frame start (the next information in the second case). A change of the parameters in use sets ``PARAM_SWITCH`` and restarts the time deinterleaver. After reset the parameters in use are all unused, and the tracker then treats every segment as coherent and every data cell as unmapped.
+
+MER unit
+--------
+
+The MER unit slices each equalized data cell of a QPSK, 16QAM or 64QAM layer to the nearest point of the layer's constellation (QPSK (+-1 +-j)/sqrt(2), 16QAM levels +-1 and +-3 over sqrt(10), 64QAM levels +-1 to +-7 over sqrt(42)), and adds the error power |z - ideal|^2 to the sum of the cell's carrier and to its layer's error sum, the ideal point's power |ideal|^2 to the layer's reference sum, and 1 to the layer's cell count. Powers are in units of 2^-16. Cells of a DQPSK layer are not accumulated, and the layer's bit in ``STATUS`` is set. MER in dB is 10 log10(reference / error) for a layer, and 10 log10(cells / error) for a carrier, with the carrier's cell count taken from the window length.
+
+A window starts with ``MER_CONTROL.START``. The unit first clears the per-carrier sums and the layer registers, which takes about 2,100 cycles, then accumulates from the next symbol start for ``MER_WINDOW`` symbols, and sets ``MER_DONE``. Symbols under hold are not counted. The per-carrier sums saturate at 2^32-1. The sum of carrier k is in word (k / 2) mod 2048 of memory k / 4096, the low 32 bits for even k.
+
+Frequency deinterleaver
+-----------------------
+
+Two symbol buffers alternate. During symbol s the data cells of the selected group are written to one buffer at their deinterleaver address, as 8-bit I and Q (z scaled to 64 for 1.0, rounded to nearest, saturated to -127 to 127), four cells to a word, one 16-bit lane at a time. After the last cell of symbol s, the other buffer is read: the Nd cells of the selected segment in data carrier order j, one per slot, during symbol s+1. A cell of the selected segment that was not written in symbol s reads as whatever the buffer held.
+
+Time deinterleaver
+------------------
+
+Data carrier j of the selected segment is delayed by I (95 - m) symbols, with m = (5 j) mod 96 and I the interleave length of the selected segment's layer. Each class m has a region of 4 (95 - m) words at word address 2 m (191 - m), which holds the greatest depth in every mode (18,240 words of 18,432 in nine banks of 2048). The four cells of a word belong to one class: in mode 3 the four carriers j, j+96, j+192 and j+288 of one symbol, in mode 2 two carriers over two symbols, in mode 1 one carrier over four symbols. Each class pointer steps once per word's worth of symbols and wraps after I (95 - m) / (4 / carriers per class) words, and every access reads the old cell before writing the new one, which gives the exact delay. I = 0 bypasses the memory.
+
+A symbol that arrives with restart is symbol 0 of a new sequence: every class pointer and the symbol count start again from 0. Output symbol t of a sequence sends ``dm_valid`` only when t is at least 95 I, once every delay line has refilled, and ``STATUS.TDI_FILLED`` is high while it does. A symbol under hold always carries restart, so the first symbol after a hold overwrites whatever the held symbols left in the memory.
+
+The read takes five register stages from the bank address register to the west output register: the bank address register, the SRAM access, the read register at the bank's pins, a 16-bit lane register after the 4-to-1 lane select at the bank, and the output register after the nine-way bank select. ``dm_frame`` marks the output symbol that the frequency deinterleaver took from frame symbol 0.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 11.186 ns
+     - datapath and register file
+   * - s_axi_aclk
+     - 22.372 ns
+     - AXI4-Lite slave and irq
+
+s_axi_aclk is divided from clk outside the block and enters rising-edge aligned with it. The two are timed together as synchronous clocks. Requests cross from the s_axi_aclk domain to clk as a request flag through two clk flops with the address and data held stable and unreset in s_axi_aclk registers, and answers return the same way. An asynchronous reset of either side therefore never lets the other side see a partly cleared request. The clk side also drops its request, data and answer when the s_axi_aclk domain is reset.
+
+rst_n and s_axi_aresetn each reset their own domain through a reset synchronizer. In scan mode each synchronizer passes its raw reset pin through.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Case analysis
+   * - func
+     - constraints/func.sdc
+     - clk 11.186 ns, s_axi_aclk 22.372 ns
+     - scan_mode = 0, scan_en = 0
+   * - shift
+     - constraints/shift.sdc
+     - both 50 ns
+     - scan_mode = 1, scan_en = 1, rst_n = 1, s_axi_aresetn = 1
+
+Every flip-flop is a scan flip-flop. Clock gates sit on register groups that load at most once per slot, with scan_en as their test enable. Chains never mix the two clock domains and never end on a synchronizer's first stage.
