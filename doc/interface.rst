@@ -133,7 +133,7 @@ For each symbol, the block sends the Nd data cells (96, 192 or 384 in modes 1, 2
 AXI4-Lite slave
 ---------------
 
-The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and asserts ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. A read is taken with ``s_axi_arready``. When a read and a write are both waiting in the same cycle, the write is taken first. The order of a read and a write that reach the slave in different cycles is the order of arrival. Every transfer completes in the clk domain, so a read always returns the value after every earlier write. Write strobes are honored for registers; a window access with a strobe other than 4'b1111 writes the whole word.
+The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and asserts ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. A read is taken with ``s_axi_arready``. When a read and a write are both waiting in the same cycle, the write is taken first. The order of a read and a write that reach the slave in different cycles is the order of arrival. Every transfer completes in the clk domain, so a read always returns the value after every earlier write. A register access takes about 9 s_axi_aclk cycles from the address handshake to the next transfer, and a window access up to 11 clk cycles more. Write strobes are honored for registers; a window access with a strobe other than 4'b1111 writes the whole word.
 
 Responses are ``OKAY`` except in the cases below. A read of an address that holds no register returns 0 with ``OKAY``, and a write to it is ignored with ``OKAY``. Writes to read-only registers are ignored.
 
@@ -155,7 +155,7 @@ Responses are ``OKAY`` except in the cases below. A read of an address that hold
    * - ``MER_CONTROL.START`` while a window is running
      - The running window is abandoned and a new one starts.
    * - ``s_axi_aresetn`` asserted with a transfer in progress
-     - The transfer is dropped. Its request, data and answer in the clk domain are cleared, so the first transfer after reset never receives an old answer. Register contents in the clk domain are kept.
+     - The transfer is dropped. Its request, data and answer in the clk domain are cleared, so the first transfer after reset never receives an old answer. A write that had already reached the clk domain may still take effect, without a response. Register contents in the clk domain are kept.
    * - ``rst_n`` asserted with a transfer in progress
      - A write is not done, and a read returns 0. Both answer ``SLVERR``. While the clk domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low.
    * - First transfer after a reset ends
