@@ -16,23 +16,49 @@
     "rtl/mer_unit.sv",
     "rtl/freq_deinterleaver.sv",
     "rtl/time_deinterleaver.sv",
+    "rtl/bit_sync.sv",
+    "rtl/axi_slave.sv",
     "rtl/axi_regs.sv",
     "rtl/busselton_mer.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 11.186, "target_ns": 11.186},
-    {"port": "s_axi_aclk", "period_ns": 22.372, "target_ns": 22.372}
+    {
+      "port": "clk",
+      "period_ns": 11.186,
+      "target_ns": 11.186
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 22.372,
+      "target_ns": 22.372
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_busselton_mer",
-    "files": ["tb/tb_busselton_mer.sv"],
+    "files": [
+      "tb/tb_busselton_mer.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/busselton_mer_model.py",
@@ -43,7 +69,18 @@
     "RM_IHPSG13_1P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_bin_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bin_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
