@@ -169,12 +169,12 @@ A window starts with ``MER_CONTROL.START``. The unit first clears the per-carrie
 Frequency deinterleaver
 -----------------------
 
-Two symbol buffers alternate. During symbol s the data cells of the selected group are written to one buffer at their deinterleaver address, as 8-bit I and Q (z scaled to 64 for 1.0, rounded to nearest, saturated to -127 to 127), four cells to a word, one 16-bit lane at a time. After the last cell of symbol s, the other buffer is read: the Nd cells of the selected segment in data carrier order j, one per slot, during symbol s+1. A cell of the selected segment that was not written in symbol s reads as whatever the buffer held.
+Two symbol buffers alternate. During symbol s the data cells of the selected group are written to one buffer at their deinterleaver address, as 8-bit I and Q (z scaled to 64 for 1.0, rounded to nearest with ties away from zero, saturated to -127 to 127), four cells to a word, one 16-bit lane at a time. After the last cell of symbol s, the other buffer is read: the Nd cells of the selected segment in data carrier order j, one per slot, during symbol s+1. A cell of the selected segment that was not written in symbol s reads as whatever the buffer held. A symbol under hold, or one whose selected layer is unused (modulation code 7), is not read out.
 
 Time deinterleaver
 ------------------
 
-Data carrier j of the selected segment is delayed by I (95 - m) symbols, with m = (5 j) mod 96 and I the interleave length of the selected segment's layer. Each class m has a region of 4 (95 - m) words at word address 2 m (191 - m), which holds the greatest depth in every mode (18,240 words of 18,432 in nine banks of 2048). The four cells of a word belong to one class: in mode 3 the four carriers j, j+96, j+192 and j+288 of one symbol, in mode 2 two carriers over two symbols, in mode 1 one carrier over four symbols. Each class pointer steps once per word's worth of symbols and wraps after I (95 - m) / (4 / carriers per class) words, and every access reads the old cell before writing the new one, which gives the exact delay. I = 0 bypasses the memory.
+Data carrier j of the selected segment is delayed by I (95 - m) symbols, with m = (5 j) mod 96 and I the interleave length of the selected segment's layer. Each class m has a region of 4 (95 - m) words at word address 2 m (191 - m), which holds the greatest depth in every mode (18,240 words of 18,432 in nine banks of 2048). The four cells of a word belong to one class: in mode 3 the four carriers j, j+96, j+192 and j+288 of one symbol, in mode 2 two carriers over two symbols, in mode 1 one carrier over four symbols. Each class pointer steps once per word's worth of symbols and wraps after I (95 - m) / (4 / carriers per class) words, and every access reads the old cell before writing the new one, which gives the exact delay. I = 0 bypasses the memory, and so does class 95, whose delay is 0 at every length. The class pointers form a ring in carrier order that turns once per cell, so the current cell's pointer is always at its head. A symbol that ends before data carrier Nd-1 makes the next symbol restart, since the ring would otherwise stay out of step.
 
 A symbol that arrives with restart is symbol 0 of a new sequence: every class pointer and the symbol count start again from 0. Output symbol t of a sequence sends ``dm_valid`` only when t is at least 95 I, once every delay line has refilled, and ``STATUS.TDI_FILLED`` is high while it does. A symbol under hold always carries restart, so the first symbol after a hold overwrites whatever the held symbols left in the memory.
 
@@ -199,6 +199,17 @@ Clocks and resets
 s_axi_aclk is divided from clk outside the block and enters rising-edge aligned with it. The two are timed together as synchronous clocks. Requests cross from the s_axi_aclk domain to clk as a request flag through two clk flops with the address and data held stable and unreset in s_axi_aclk registers, and answers return the same way. An asynchronous reset of either side therefore never lets the other side see a partly cleared request. The clk side also drops its request, data and answer when the s_axi_aclk domain is reset.
 
 rst_n and s_axi_aresetn each reset their own domain through a reset synchronizer. In scan mode each synchronizer passes its raw reset pin through.
+
+Clock plan
+~~~~~~~~~~
+
+clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels, about 3 ns of insertion delay at the slow corner. Three rules shape it.
+
+* Each SRAM clock pin arrives about 0.8 ns before the registers of its bank. The 2048x64 macro needs 0.82 to 1.06 ns of hold on A_ADDR, A_DIN and A_BM at the slow corner, while a register at the pins launches about 0.36 ns after its clock edge. The early SRAM clock turns a hold miss of about 0.76 ns into a small margin, and the read path (about 9.0 ns clock to output at the slow corner) gains the same 0.8 ns, which leaves about 1.8 ns of setup slack into the read register. Input setup keeps over 9 ns.
+* s_axi_aclk's tree serves only the north band, a few hundred registers. It is built to clk's latency by a delay at its root, sized after clk's tree, so that its registers arrive within 0.3 ns of clk's mean arrival at every corner. Without it, every crossing bit from s_axi_aclk to clk would miss hold by about 2.4 ns at the slow corner.
+* The constraints add 0.5 ns of uncertainty between clk and s_axi_aclk, in both directions and for setup and hold, on top of the 0.34 ns and 50 ps of the specification. That is the pin skew that the block tolerates from the chip's divider and tree (see the integration notes).
+
+Every leaf buffer drives at most eight sinks, the fanout limit of the kit's Liberty, and every port register is placed near its pin so that port budgets count from the mean arrival.
 
 Test modes
 ----------
