@@ -148,21 +148,21 @@ TMCC and AC
 
 Each TMCC and AC1 carrier is demodulated differentially against the same carrier in the previous symbol. The previous cell is kept in the 256x16 memory as 4-bit I and Q, each the input value shifted right by ``TMCC_SHIFT`` and saturated to -8 to 7, two cells to a word. The n-th TMCC or AC1 carrier of a symbol uses place n, which covers 364 places for mode 3 with all segments differential. The bit is 1 when the real part of x conj(previous) is negative. AC2 carriers are classified but not demodulated.
 
-The TMCC bit of a symbol is the majority of its TMCC carriers' bits (a tie gives 0). B0 is the reference. The frame is found when the last 16 bits equal 0011010111101110 or its inverse, the first bit received being the leftmost: that symbol is frame symbol 16. ``FRAME_LOCKED`` is set when the word is found and cleared after two frames in a row without it at symbol 16. Each change of ``FRAME_LOCKED`` sets ``LOCK_CHANGE``.
+The TMCC bit of a symbol is the majority of its TMCC carriers' bits (a tie gives 0). B0 is the reference. The frame is found when the last 16 bits equal 0011010111101110 or its inverse, the first bit received being the leftmost: that symbol is frame symbol 16. ``FRAME_LOCKED`` is set when the word is found, and the next symbol is then frame symbol 17. While locked, the word is looked for only at frame symbol 16, and the lock is cleared after two frames in a row without it. Each change of ``FRAME_LOCKED`` sets ``LOCK_CHANGE``. The frame symbol count runs on while unlocked.
 
-At frame symbol 203 the parity is checked. B20 to B121 are the 102 information bits and B122 to B203 the 82 parity bits of the shortened (184,102) difference-set cyclic code with the generator x^82+x^77+x^76+x^71+x^67+x^66+x^56+x^52+x^48+x^40+x^36+x^34+x^24+x^22+x^18+x^10+x^4+1. The parity is the remainder of the information polynomial times x^82 divided by the generator, with B20 the highest power of the information and B122 the coefficient of x^81. A good frame updates ``TMCC_INFO`` and the good count, and a bad one the bad count and ``PARITY_ERROR``.
+At frame symbol 203 of a locked frame the parity is checked. B20 to B121 are the 102 information bits and B122 to B203 the 82 parity bits of the shortened (184,102) difference-set cyclic code with the generator x^82+x^77+x^76+x^71+x^67+x^66+x^56+x^52+x^48+x^40+x^36+x^34+x^24+x^22+x^18+x^10+x^4+1. The parity is the remainder of the information polynomial times x^82 divided by the generator, with B20 the highest power of the information and B122 the coefficient of x^81. A good frame updates ``TMCC_INFO`` and the good count, and a bad one the bad count and ``PARITY_ERROR``.
 
 Information fields (first bit is the most significant): B22 to B25 countdown, B27 partial reception, B28 to B40 layer A (modulation 3 bits, coding rate 3, interleave code 3, segments 4), B41 to B53 layer B, B54 to B66 layer C, B67 to B106 the next information with the same layout. Modulation codes are 0 DQPSK, 1 QPSK, 2 16QAM, 3 64QAM and 7 unused.
 
 Parameters in use
 ~~~~~~~~~~~~~~~~~
 
-With ``PARAM_FORCE`` set, the parameters in use are ``PARAM_FORCED``. Otherwise they follow TMCC: a good frame whose current information differs from the parameters in use, or a good frame with countdown 0 and valid next information (next layer A modulation other than 7), sets the new parameters from the next frame start (the next information in the second case). A change of the parameters in use sets ``PARAM_SWITCH`` and restarts the time deinterleaver. After reset the parameters in use are all unused, and the tracker then treats every segment as coherent and every data cell as unmapped.
+With ``PARAM_FORCE`` set, the parameters in use are ``PARAM_FORCED``, and the tracker takes them at the next symbol start. The TMCC-derived parameters are kept up to date underneath. Otherwise the parameters in use follow TMCC: a good frame whose current information differs from the parameters in use, or a good frame with countdown 0 and valid next information (next layer A modulation other than 7), sets the new parameters from the next frame start (the next information in the second case). A change of the parameters in use sets ``PARAM_SWITCH`` and restarts the time deinterleaver. After reset the parameters in use are all unused, and the tracker then treats every segment as coherent and every data cell as unmapped.
 
 MER unit
 --------
 
-The MER unit slices each equalized data cell of a QPSK, 16QAM or 64QAM layer to the nearest point of the layer's constellation (QPSK (+-1 +-j)/sqrt(2), 16QAM levels +-1 and +-3 over sqrt(10), 64QAM levels +-1 to +-7 over sqrt(42)), and adds the error power |z - ideal|^2 to the sum of the cell's carrier and to its layer's error sum, the ideal point's power |ideal|^2 to the layer's reference sum, and 1 to the layer's cell count. Powers are in units of 2^-16. Cells of a DQPSK layer are not accumulated, and the layer's bit in ``STATUS`` is set. MER in dB is 10 log10(reference / error) for a layer, and 10 log10(cells / error) for a carrier, with the carrier's cell count taken from the window length.
+The MER unit slices each equalized data cell of a QPSK, 16QAM or 64QAM layer to the nearest point of the layer's constellation (QPSK (+-1 +-j)/sqrt(2), 16QAM levels +-1 and +-3 over sqrt(10), 64QAM levels +-1 to +-7 over sqrt(42)), and adds the error power |z - ideal|^2 to the sum of the cell's carrier and to its layer's error sum, the ideal point's power |ideal|^2 to the layer's reference sum, and 1 to the layer's cell count. Powers are in units of 2^-16, and each cell's error power is rounded to that unit. Cells of a DQPSK layer are not accumulated, and the layer's bit in ``STATUS`` is set. MER in dB is 10 log10(reference / error) for a layer, and 10 log10(cells / error) for a carrier, with the carrier's cell count taken from the window length.
 
 A window starts with ``MER_CONTROL.START``. The unit first clears the per-carrier sums and the layer registers, which takes about 2,100 cycles, then accumulates from the next symbol start for ``MER_WINDOW`` symbols, and sets ``MER_DONE``. Symbols under hold are not counted. The per-carrier sums saturate at 2^32-1. The sum of carrier k is in word (k / 2) mod 2048 of memory k / 4096, the low 32 bits for even k.
 
