@@ -1,0 +1,123 @@
+Verification
+============
+
+The block is verified by one self-checking testbench, ``tb_busselton_mer`` in ``tb/tb_busselton_mer.sv``, which sees the design only through its ports and the AXI4-Lite registers. A Python model in ``model/`` builds the stimulus and predicts every checked result from the specification alone. The testbench plays the firmware's part: it loads the table store, sets ``LIST_READY``, writes ``CONTROL``, ``PARAM_FORCED``, ``PILOT`` and ``MER_WINDOW``, starts MER windows and reads the results back.
+
+Model and test data
+-------------------
+
+``model/busselton_mer_model.py`` holds a transmitter and a receiver. The transmitter maps random QPSK, 16QAM, 64QAM or DQPSK cells per layer, delays data carrier j of each segment by I m(j) symbols, interleaves across the segments of each group, rotates and randomizes as the exact inverse of the deinterleaver address in the specification, and adds scattered and continual pilots from the PRBS, TMCC and AC carriers as DBPSK, a flat complex channel gain and Gaussian noise on the data cells. The receiver follows the specification: classification and counts, pilot columns with smoothing, nearest-valid interpolation with the reset coefficients, equalization, TMCC demodulation from 4-bit previous cells, majority vote, frame sync, parity and information fields, parameters in use with switching and hold, MER per layer and per carrier, and the frequency and time deinterleavers with restart.
+
+``python3 model/generate_cases.py`` rewrites ``tests/cases/`` from fixed seeds, one folder per run, in about 3 s. ``python3 model/self_test.py`` checks the model itself: the address map is a permutation of every group, deinterleaving returns the transmitted cells, the total delay is 95 I, and TMCC frames pass the parity check and fail it with any bit flipped.
+
+.. list-table:: Files of one run
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - cfg.hex
+     - Mode, schedule (symbols of segment changes, window starts, list reload), register settings and expected register values
+   * - carriers.hex, carriers1.hex
+     - Class, coherent flag and PRBS bit of every carrier, before and after a change of the transmitted parameters
+   * - data.hex, data1.hex
+     - Data cells of each carrier for one period of symbols (noise included), and the AC bits
+   * - tmcc.hex
+     - TMCC bit of each bench symbol and the number of TMCC carriers sent inverted
+   * - table0.hex, table1.hex
+     - Table store images (randomization table and special-carrier list) for the first load and the reload
+   * - dm.hex
+     - Expected dm_ cells, dm_mod and dm_frame of each checked output symbol
+   * - carrier.hex
+     - Bounds of the per-carrier error sums of the first window
+
+The data cells repeat with the period of the run (a multiple of 4, because the scattered pilots move with s mod 4). The interleave run uses 68 symbols, so a delay error of any amount below 68 symbols shows. The testbench builds every bin from these tables, so the folder stays at 2 MB.
+
+Stand-in tables
+~~~~~~~~~~~~~~~
+
+The standard's differential-segment carrier positions, the mode 2 and mode 3 lists and the randomization tables are loaded by firmware and are not needed for the design to be right, so the model makes legal stand-ins. The randomization table is a random permutation of 0 to Nd-1 for each mode. A differential segment has its continual pilot at carrier 0 and 5, 10 or 20 TMCC, 2, 4 or 8 AC1 and 4, 9 or 19 AC2 carriers at random positions in modes 1, 2 and 3. A coherent segment in modes 2 and 3 has 2 or 4 TMCC and 4 or 8 AC1 carriers at random positions that are not multiples of 3. Coherent segments in mode 1 use the standard's TMCC and AC1 carriers. Every list ends with carrier Nc-1 as a continual pilot and a terminator.
+
+Sparse symbols
+~~~~~~~~~~~~~~
+
+A nonzero interleave length needs 95 I symbols (380 in mode 1 at I = 4) before dm_valid rises, and a TMCC frame needs 204 symbols. At about 150,000 simulated cycles per second the full band would take 40 s for the interleave run alone. Those runs therefore send sparse symbols: carriers 648 to 756 (the partial-reception segment at position 6 and the first carrier of position 7, whose column the last cells interpolate from) and carrier Nc-1, 110 bins instead of 1,405. The interface defines the jump from 756 to Nc-1 as a sequence error: the bin is taken and the PRBS follows the index, and the equalizer releases the last cells when Nc-1 arrives. The partial-reception segment is a group of its own, so its deinterleaving does not depend on the carriers left out. The tracker reads the special-carrier list entry by entry, so a sparse symbol must leave it time to pass the entries below its first carrier: in mode 1, 19 entries lie below carrier 648 and the first special carrier of the range comes 35 bins later. The mode 3 run therefore takes position 0 (carriers 0 to 431), where no entry has to be skipped. INPUT_ERROR is set in every sparse symbol, so those runs do not check it.
+
+Runs
+----
+
+Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns`` for the clk period and derives s_axi_aclk as clk divided by two, with rising edges aligned. Every run has a cycle watchdog from cfg.hex and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Covers
+   * - workload
+     - Mode 1, 14 full symbols at one bin every 11 cycles, layer A QPSK on segments 0 to 3 and layer B 64QAM on segments 4 to 12, all coherent, I = 0, noise at 20 and 30 dB
+     - ``FIGURE bin_interval_cycles`` from ``BIN_COUNT`` over symbols 2 to 8; MER of both layers and all 1,405 per-carrier sums, read while the datapath runs; dm_ cells of symbols 5 to 12; change of segment 5 to 2 with the new segment's cells in the very next symbol; CLASS_COUNT and AC_BITS; 48 table store words read back during traffic; write and read of one register in the same cycle; IRQ_STATUS W1C and irq; byte strobes; read-only and empty addresses; reset values and COEFFICIENT reset pair; overrun (bin dropped, BIN_COUNT exact) and sequence error (INPUT_ERROR)
+     - Throughput figure and power activity; firmware accesses meeting the datapath; segment change at I = 0
+   * - edges
+     - Mode 2, 8 full symbols, partial reception with segment 0 QPSK, layer B DQPSK on segments 1 and 2, layer C 16QAM on 10 segments
+     - Per-carrier sums at carriers 0 to 23, Nc-24 to Nc-1 and 12 carriers each side of both differential segments; MER of layers A and C, none in layer B; STATUS DQPSK bit; dm_ cells of the differential segment 1; CLASS_COUNT
+     - R4; mode 2; partial-reception group
+   * - mode3_differential
+     - Mode 3, all 13 segments DQPSK, 4 full symbols then 18 sparse symbols of position 0, one TMCC symbol with a 10 to 10 tie and one with 9 of 20 carriers inverted
+     - CLASS_COUNT with the 626-entry list (4,992 data, 14 CP, 260 TMCC, 104 AC1, 247 AC2); AC_BITS of position 12, which use the highest of the 364 previous-cell places; dm_ cells of symbols 1 to 3; frame sync through a tie (counted as 0) and a minority, FRAME_LOCKED, FRAME_SYMBOL, LOCK_CHANGE
+     - R3; mode 3; TMCC majority
+   * - interleave
+     - Mode 1, 411 sparse symbols, partial-reception segment 0 in 16QAM at interleave code 1 (I = 4), forced parameters; TMCC frame 0 good, frame 1 with B25 inverted
+     - dm_valid low for every output symbol before 95 I symbols of the sequence that the segment change at symbol 9 restarts; dm_ cells of output symbols 389 to 393; no dm_valid after a change to another segment at symbol 394; MER of a window at symbol 380; PARITY_COUNT 1 good and 1 bad, TMCC_INFO and TMCC_STATE of frame 0, PARITY_ERROR and LOCK_CHANGE
+     - R1 (I below the greatest); segment change at I > 0; parity of good and corrupted frames
+   * - tmcc
+     - Mode 1, 412 sparse symbols, parameters from TMCC; frame 0 announces unused current parameters with countdown 0 and next parameters in which segment 1 is DQPSK; frame 1 announces layer C in 16QAM in place of 64QAM
+     - Switch at the start of frame 1 by the countdown: PARAM_IN_USE, PARAM_SWITCH, LIST_STALE, LIST_READY cleared, STATUS.HOLD for two symbols, no dm_valid for the held symbols; list reloaded in a gap between symbols, then dm_ cells of every output symbol to the end (I = 0); a window started before the hold counts only the symbols after it; switch at frame 2 because the current information differs, dm_frame on frame symbol 0; smoothing shift 2
+     - Parameters following TMCC; parameter switch with a type change (hold and reload); restart with I = 0
+   * - resets
+     - Mode 1, 34 sparse symbols, partial-reception segment 0 in QPSK
+     - s_axi_aresetn alone for 100 cycles while a window runs: AXI outputs and irq low, datapath and window go on, CONTROL kept, first read after release served; 11 s_axi_aresetn pulses 0 to 10 cycles after a per-carrier sum read was accepted, each followed by a read of ID in the first cycle after release and a second sum read; rst_n alone with a write in progress (SLVERR, table word not written) and with a read in progress (SLVERR, data 0), no address or data accepted during rst_n, first read after release served, registers at reset values; firmware restart in mid-symbol and dm_ cells after it
+     - R5; both resets alone in mid-traffic; first access after each reset
+
+Tolerances
+----------
+
+.. list-table:: Comparison with the model
+   :header-rows: 1
+
+   * - Result
+     - Tolerance
+     - Reason
+   * - dm_i, dm_q
+     - 1 LSB
+     - The equalized cell is specified to 2^-9 of the unit radius, and dm_ has 2^-6 steps, so rounding at a half step may go either way.
+   * - Layer MER
+     - 0.15 dB, MER_CELLS exact, reference sum within 0.2%
+     - Windows hold 192 to 3,840 cells. Equalizer rounding is not correlated with the noise, so it shifts the error sum by far less than 0.15 dB at 20 to 30 dB MER.
+   * - Per-carrier error sum
+     - Between the sums of (|e| - d)^2 and (|e| + d)^2 over the window's cells, with d = 2^-9 sqrt 2, widened by 2 units per cell
+     - A carrier sums only 2 to 4 cells, so the equalizer's stated accuracy is allowed in full on each cell.
+   * - Registers, counts, dm_valid, dm_mod, dm_frame
+     - Exact
+     -
+
+Decisions on the specification
+------------------------------
+
+The testbench takes these readings where the specification leaves a choice.
+
+* Firmware sets ``LIST_READY`` only after the first symbol has started, so symbol 0 is always under hold. The runs therefore pass whether forced parameters are taken at the register write or at the next symbol start.
+* The symbol at which a TMCC switch changes a segment's type is itself under hold, and STATUS.HOLD is read in it.
+* "Current information differs from the parameters in use" compares the fields of the PARAM_IN_USE layout only, not the coding rate.
+* A window covers the first ``MER_WINDOW`` symbols that are not under hold and start after the ``START`` write. ``START`` is written early in a symbol so that the clear ends long before the next symbol start.
+* ``CLASS_COUNT`` and ``AC_BITS`` read in symbol s give symbol s-1. ``AC_SEGMENT`` is 12 and the read is made before that position's carriers arrive, so both readings of "last symbol" agree.
+* The dm_ output of input symbol s starts after bin Nc-1 of s has been sent and ends before bin Nc-1 of s+1, and the testbench attributes output symbols this way.
+* The TMCC unit keeps demodulating and counting frames while the block is under hold.
+* ``STATUS.FRAME_SYMBOL`` may step at the symbol start or once the symbol's TMCC bit is known, so the testbench accepts the number of the current symbol or of the one before.
+* After reset the unused layers are not DQPSK, so STATUS reads 0.
+* A sparse symbol is processed like a full one apart from ``INPUT_ERROR``.
+
+Not covered
+-----------
+
+Loss of frame lock after two frames without the sync word, an ``IRQ_STATUS`` write in the cycle in which hardware sets the same bit, saturation of the per-carrier sums and of dm_ at 127, ``MAP_ERROR``, ``MER_CONTROL.START`` during a running window, written interpolation coefficients, ``TMCC_SHIFT`` other than 8 and channels other than flat are not exercised. Scan is checked by the chain-flush simulation and unknown values after reset by the four-state simulation, outside this testbench.
