@@ -57,7 +57,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=edges",
+      "+test=mode3_differential",
+      "+test=interleave",
+      "+test=tmcc",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -123,7 +123,7 @@ The west pins are listed in their order from north to south. The ``fe_`` group s
 Carrier input
 -------------
 
-The front end delivers the bins of each symbol in ascending carrier index from 0 to Nc-1, one bin per ``fe_valid`` pulse, with at least 11 cycles between pulses. A carrier index lower than the previous one starts a symbol. A pulse less than 11 cycles after the previous one is an overrun: the bin is dropped and ``INPUT_ERROR`` is set. A carrier index that is neither the previous index plus one nor lower than it is a sequence error: the bin is taken, the PRBS position follows the index, and ``INPUT_ERROR`` is set. Bins are accepted only while ``CONTROL.ENABLE`` is set.
+The front end delivers the bins of each symbol in ascending carrier index from 0 to Nc-1, one bin per ``fe_valid`` pulse, with at least 11 cycles between pulses. A carrier index lower than the previous one starts a symbol. A pulse less than 11 cycles after the previous one is an overrun: the bin is dropped and ``INPUT_ERROR`` is set. A carrier index that is neither the previous index plus one nor lower than it is a sequence error: the bin is taken, the PRBS position and the special-carrier list follow the index (list entries below it are passed over), and ``INPUT_ERROR`` is set. Bins are accepted only while ``CONTROL.ENABLE`` is set.
 
 Cell output
 -----------
