@@ -8,6 +8,10 @@
     "rtl/sram_256x16.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/carrier_tracker_prbs.sv",
+    "rtl/carrier_tracker_search.sv",
+    "rtl/carrier_tracker_layers.sv",
+    "rtl/carrier_tracker_mapper.sv",
     "rtl/carrier_tracker.sv",
     "rtl/pilot_unit.sv",
     "rtl/interpolator.sv",
