@@ -85,7 +85,7 @@ Classes
 
 Each carrier is one of six classes: data, scattered pilot (SP), continual pilot (CP), TMCC, AC1 and AC2. The special-carrier list gives CP, TMCC, AC1 and AC2 carriers. A carrier that is not on the list is a scattered pilot if its segment is coherent and its index k satisfies k mod 12 = 3 (s mod 4), where s is the symbol number counted from the frame start. Every other carrier is data. A carrier on the list keeps the list's class even in a coherent segment.
 
-Until the frame is locked, s mod 4 comes from the scattered-pilot phase search. In every symbol the tracker sums |I| + |Q| over the carriers with k mod 3 = 0 of coherent segments, in four sums by (k mod 12)/3. The phase with the largest sum is the SP phase of that symbol, and the next symbol's phase is one more, modulo 4. The search is locked (``STATUS.SP_LOCKED``) after two consecutive symbols agree with the prediction, and unlocked after two that disagree. Once the frame is locked, s mod 4 is the frame symbol number modulo 4.
+Until the frame is locked, s mod 4 comes from the scattered-pilot phase search. In every symbol the tracker sums the amplitude estimate max(|I|, |Q|) + min(|I|, |Q|)/2 over the carriers with k mod 3 = 0 of coherent segments, in four sums by (k mod 12)/3. The plain |I| + |Q| would let QPSK cells near 45 degrees outweigh the pilots. The phase with the largest sum is the SP phase of that symbol, and the next symbol's phase is one more, modulo 4. The search is locked (``STATUS.SP_LOCKED``) after two consecutive symbols agree with the prediction, and unlocked after two that disagree. A tie goes to the lowest phase. The search runs on while the frame is locked. Once the frame is locked, s mod 4 is the frame symbol number modulo 4.
 
 PRBS
 ~~~~
@@ -95,7 +95,7 @@ The pilot reference bit w(k) comes from an 11-bit shift register r[10:0] with th
 Special-carrier list
 ~~~~~~~~~~~~~~~~~~~~
 
-Firmware loads the table store (1024 words of 16 bits). Words 0 to 383 hold the intra-segment randomization table. Words 384 to 1023 hold the special-carrier list in ascending carrier order, each entry with the carrier index in bits 12:0 and the class in bits 15:13: 1 CP, 2 TMCC, 3 AC1, 4 AC2, 7 terminator. The list ends with a terminator or at word 1023. The tracker reads it once per symbol, entry by entry, ahead of the carriers. The list holds 640 entries, which covers mode 3 with all 13 segments differential (13 x 48 + 2 = 626).
+Firmware loads the table store (1024 words of 16 bits). Words 0 to 383 hold the intra-segment randomization table. Words 384 to 1023 hold the special-carrier list in ascending carrier order, each entry with the carrier index in bits 12:0 and the class in bits 15:13: 1 CP, 2 TMCC, 3 AC1, 4 AC2, 7 terminator. The list ends with a terminator or at word 1023. The tracker reads it once per symbol, one entry per slot, ahead of the carriers. After a jump in carrier index the entries below the carrier are passed over at one per slot, so listed carriers just after the jump can be misclassified. The list holds 640 entries, which covers mode 3 with all 13 segments differential (13 x 48 + 2 = 626).
 
 Segment types follow the parameters in use: a segment of a DQPSK layer is differential, every other segment coherent. When the parameters in use change the type of any segment, the list no longer matches the signal. The tracker then clears ``CONTROL.LIST_READY``, sets ``LIST_STALE``, and holds the block: MER accumulation stops and the time deinterleaver is kept in restart. A symbol is under hold when ``LIST_READY`` is 0 at its start, so the hold ends at the first symbol start after firmware has loaded the new list and set ``LIST_READY``. ``STATUS.HOLD`` shows the hold. ``LIST_READY`` is 0 after reset, so firmware must load the tables before the first measurement.
 

@@ -14,16 +14,27 @@ module carrier_tracker_search (
   output logic        sp_locked
 );
 
-  // |I| + |Q| sums by (k mod 12) / 3, which is (-k) mod 4 for k mod 3 = 0
+  // amplitude sums by (k mod 12) / 3, which is (-k) mod 4 for k mod 3 = 0
   logic [3:0][22:0] phase_sum;
   logic [1:0]  select;
-  logic [13:0] component;
+  logic [13:0] magnitude_i;
+  logic [13:0] magnitude_q;
+  logic [13:0] larger;
+  logic [13:0] smaller;
+  logic [14:0] amplitude;
   logic [22:0] accumulated;
   logic [22:0] total;
 
   always_comb begin
-    select    = 2'd0 - carrier_low;
-    component = (slot_phase == 4'd4) ? cell_q : cell_i;
+    select      = 2'd0 - carrier_low;
+    magnitude_i = (cell_i ^ {14{cell_i[13]}}) + 14'(cell_i[13]);
+    magnitude_q = (cell_q ^ {14{cell_q[13]}}) + 14'(cell_q[13]);
+    larger      = (magnitude_i > magnitude_q) ? magnitude_i : magnitude_q;
+    smaller     = (magnitude_i > magnitude_q) ? magnitude_q : magnitude_i;
+
+    // max + min/2 stays within 12% of the amplitude at any angle, where |I| + |Q|
+    // would let a QPSK cell at 45 degrees outweigh a pilot
+    amplitude   = 15'(larger) + 15'(smaller >> 1);
 
     if (slot_phase == 4'd3 && cell_first) begin
       accumulated = '0;
@@ -31,8 +42,7 @@ module carrier_tracker_search (
       accumulated = phase_sum[select];
     end
 
-    // ones' complement plus a carry in gives the exact magnitude
-    total = accumulated + 23'(component ^ {14{component[13]}}) + 23'(component[13]);
+    total = accumulated + 23'(amplitude);
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_sum
@@ -46,7 +56,7 @@ module carrier_tracker_search (
 
     clock_gate u_sum_gate (
       .clk         (clk),
-      .enable      (cell_active && (((slot_phase == 4'd3 || slot_phase == 4'd4) && hit) || clear)),
+      .enable      (cell_active && ((slot_phase == 4'd3 && hit) || clear)),
       .test_enable (scan_en),
       .gated_clk   (sum_clk)
     );
