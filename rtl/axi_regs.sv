@@ -204,6 +204,11 @@ module axi_regs
     end
   end
 
+  // gates over reset registers open during the clk reset, as at the top
+  logic gate_open;
+
+  assign gate_open = scan_en | ~rst_n;
+
   // window request
   logic        window_clk;
   logic [12:0] window_address;
@@ -211,7 +216,7 @@ module axi_regs
   clock_gate u_gate_window (
     .clk         (clk),
     .enable      (window_start),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (window_clk)
   );
 
@@ -368,21 +373,21 @@ module axi_regs
   clock_gate u_gate_pilot (
     .clk         (clk),
     .enable      (register_write && offset == 9'h014),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (pilot_clk)
   );
 
   clock_gate u_gate_window_length (
     .clk         (clk),
     .enable      (register_write && offset == 9'h018),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (window_length_clk)
   );
 
   clock_gate u_gate_forced (
     .clk         (clk),
     .enable      (register_write && offset == 9'h054),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (forced_clk)
   );
 
@@ -431,7 +436,7 @@ module axi_regs
       clock_gate u_gate (
         .clk         (clk),
         .enable      (register_write && offset == 9'(256 + 4 * index)),
-        .test_enable (scan_en),
+        .test_enable (gate_open),
         .gated_clk   (coefficient_clk)
       );
 

@@ -66,6 +66,13 @@ module busselton_mer #(
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // clock gates open while the core is in reset, so that every gated register
+  // takes its reset value on a clock edge too; a simulator that sees the
+  // asynchronous reset only by its falling edge misses a reset held from time zero
+  logic gate_open;
+
+  assign gate_open = scan_en | ~core_rst_n;
+
   // configuration
   logic [1:0]                     cfg_mode;
   logic                           cfg_enable;
@@ -179,7 +186,7 @@ module busselton_mer #(
   carrier_tracker u_tracker (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .scan_en              (scan_en),
+    .scan_en              (gate_open),
     .fe_valid             (fe_valid),
     .fe_carrier           (fe_carrier),
     .fe_i                 (fe_i),
@@ -223,7 +230,7 @@ module busselton_mer #(
   pilot_unit u_pilot (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
+    .scan_en          (gate_open),
     .slot_start       (slot_start),
     .slot_phase       (slot_phase),
     .cfg_smooth_shift (cfg_smooth_shift),
@@ -245,7 +252,7 @@ module busselton_mer #(
   ) u_interp (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .scan_en              (scan_en),
+    .scan_en              (gate_open),
     .slot_start           (slot_start),
     .slot_phase           (slot_phase),
     .cfg_mode             (cfg_mode),
@@ -264,7 +271,7 @@ module busselton_mer #(
   equalizer u_equalizer (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
+    .scan_en           (gate_open),
     .slot_start        (slot_start),
     .slot_phase        (slot_phase),
     .cfg_mode          (cfg_mode),
@@ -286,7 +293,7 @@ module busselton_mer #(
   tmcc_ac u_tmcc (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
+    .scan_en            (gate_open),
     .slot_start         (slot_start),
     .slot_phase         (slot_phase),
     .cfg_mode           (cfg_mode),
@@ -316,7 +323,7 @@ module busselton_mer #(
   mer_unit u_mer (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
+    .scan_en         (gate_open),
     .slot_start      (slot_start),
     .slot_phase      (slot_phase),
     .use_param       (use_param),
@@ -341,7 +348,7 @@ module busselton_mer #(
   freq_deinterleaver u_fdi (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
+    .scan_en     (gate_open),
     .slot_start  (slot_start),
     .slot_phase  (slot_phase),
     .cfg_mode    (cfg_mode),
@@ -363,7 +370,7 @@ module busselton_mer #(
   time_deinterleaver u_tdi (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
+    .scan_en     (gate_open),
     .slot_start  (slot_start),
     .slot_phase  (slot_phase),
     .cfg_mode    (cfg_mode),
