@@ -128,14 +128,14 @@ For each scattered pilot, for the continual pilot at carrier Nc-1, and for the c
 
 e(c) = e(c) + (p - e(c)) / 2^SMOOTH_SHIFT
 
-The estimates are kept as 16-bit I and Q with two fraction bits below the input LSB, two to a word of the pilot-column history (column c in word c / 2, the low 32 bits for even c). Estimates start from 0 after reset. The history is read and written at fixed phases of the slot. A column is valid if its carrier 3c lies in a coherent segment, if it is carrier 0 of a differential segment, or if it is carrier Nc-1. Other columns are never written.
+The estimates are kept as 16-bit I and Q with two fraction bits below the input LSB, two to a word of the pilot-column history (column c in word c / 2, the low 32 bits for even c, I in the low half). The division by 2^SMOOTH_SHIFT is an arithmetic shift. The history is cleared in the first 1024 cycles after reset, so estimates start from 0, and pilots in that time are not taken. The history is read and written at fixed phases of the slot. A column is valid if its carrier 3c lies in a coherent segment, if it is carrier 0 of a differential segment, or if it is carrier Nc-1. Other columns are never written.
 
 Interpolator and equalizer
 --------------------------
 
 The equalizer keeps each cell until its interpolation window is complete, that is until the pilot unit has processed carrier 3 (c + INTERP_TAPS/2), or carrier Nc-1 has arrived. Each cell of a symbol therefore leaves the equalizer a fixed number of carriers after it entered. The last cells of a symbol leave in the slots after carrier Nc-1, whether or not the next symbol has started.
 
-The interpolator computes the channel estimate h for carrier k = 3c + f. For f = 0, h = e(c). For f = 1 and f = 2 it is the sum over taps t = 0 to INTERP_TAPS-1 of C(f-1, t) e(c - INTERP_TAPS/2 + 1 + t), with C the 10-bit signed coefficients in units of 1/256. A tap column that is not valid takes the nearest valid column. Below column 0 this is column 0, above the last column it is the last column, and inside a differential segment it is the nearer of that segment's carrier-0 column and the next segment's carrier-0 column (the lower one on a tie). INTERP_TAPS/2 multiplier pairs serve the taps, each pair used for two taps in the slot. INTERP_TAPS is 8 unless the synthesis record says otherwise, and throughput does not depend on it.
+The interpolator computes the channel estimate h for carrier k = 3c + f. For f = 0, h = e(c), or the nearest valid column's estimate where column c is not valid. For f = 1 and f = 2 it is the sum over taps t = 0 to INTERP_TAPS-1 of C(f-1, t) e(c - INTERP_TAPS/2 + 1 + t), with C the 10-bit signed coefficients in units of 1/256. A tap column that is not valid takes the nearest valid column. Below column 0 this is column 0, above the last column it is the last column, and inside a differential segment it is the nearer of that segment's carrier-0 column and the next segment's carrier-0 column (the lower one on a tie). INTERP_TAPS/2 multiplier pairs serve the taps, each pair used for two taps in the slot. INTERP_TAPS is 8 unless the synthesis record says otherwise, and throughput does not depend on it.
 
 The equalizer divides each cell by its estimate:
 

@@ -268,7 +268,9 @@ module busselton_mer #(
     .history_data         (history_data)
   );
 
-  equalizer u_equalizer (
+  equalizer #(
+    .INTERP_TAPS (INTERP_TAPS)
+  ) u_equalizer (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (gate_open),
