@@ -33,6 +33,9 @@ module pilot_unit
   localparam logic [3:0] PHASE_SMOOTH_Q = 4'd8;
   localparam logic [3:0] PHASE_LAST = 4'd10;
 
+  // the tracker hands a cell over in phase 10, and the previous cell moves on in the same edge
+  localparam logic [3:0] PHASE_ARRIVAL = 4'd10;
+
   // carriers stay below 6144, so the quotient fits in 11 bits
   function automatic logic [12:0] divide_by_three(input logic [12:0] value);
     logic [1:0]  remainder;
@@ -79,7 +82,7 @@ module pilot_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-    end else if (slot_start) begin
+    end else if (slot_phase == PHASE_ARRIVAL) begin
       input_valid <= cell_valid;
     end
   end
@@ -327,7 +330,7 @@ module pilot_unit
 
   clock_gate u_forward_gate (
     .clk         (clk),
-    .enable      (slot_start && input_valid),
+    .enable      (slot_phase == PHASE_ARRIVAL && input_valid),
     .test_enable (scan_en),
     .gated_clk   (forward_clk)
   );
@@ -349,7 +352,7 @@ module pilot_unit
       forward_valid <= 1'b0;
       pilot_valid <= 1'b0;
     end else begin
-      if (slot_start) begin
+      if (slot_phase == PHASE_ARRIVAL) begin
         forward_valid <= input_valid;
       end
       pilot_valid <= forward_valid && slot_phase == PHASE_LAST;
