@@ -31,7 +31,6 @@ module pilot_unit
   localparam logic [3:0] PHASE_DIFFERENCE_Q = 4'd7;
   localparam logic [3:0] PHASE_SMOOTH_I = 4'd7;
   localparam logic [3:0] PHASE_SMOOTH_Q = 4'd8;
-  localparam logic [3:0] PHASE_LAST = 4'd10;
 
   // the tracker hands a cell over in phase 10, and the previous cell moves on in the same edge
   localparam logic [3:0] PHASE_ARRIVAL = 4'd10;
@@ -324,8 +323,7 @@ module pilot_unit
     end
   end
 
-  // forwarded cell, sent once its update is in the history
-  logic forward_valid;
+  // forwarded cell
   logic forward_clk;
 
   clock_gate u_forward_gate (
@@ -347,15 +345,13 @@ module pilot_unit
     end
   end
 
+  // the cell leaves in phase 0 of the next slot, after its update was read and
+  // smoothed; the write lands in that phase, a slot before any interpolator read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      forward_valid <= 1'b0;
       pilot_valid <= 1'b0;
     end else begin
-      if (slot_phase == PHASE_ARRIVAL) begin
-        forward_valid <= input_valid;
-      end
-      pilot_valid <= forward_valid && slot_phase == PHASE_LAST;
+      pilot_valid <= input_valid && slot_phase == PHASE_ARRIVAL;
     end
   end
 
