@@ -135,7 +135,7 @@ Interpolator and equalizer
 
 The equalizer keeps each cell until its interpolation window is complete, that is until the pilot unit has processed carrier 3 (c + INTERP_TAPS/2), or carrier Nc-1 has arrived. Each cell of a symbol therefore leaves the equalizer a fixed number of carriers after it entered. The last cells of a symbol leave in the slots after carrier Nc-1, whether or not the next symbol has started.
 
-The interpolator computes the channel estimate h for carrier k = 3c + f. For f = 0, h = e(c), or the nearest valid column's estimate where column c is not valid. For f = 1 and f = 2 it is the sum over taps t = 0 to INTERP_TAPS-1 of C(f-1, t) e(c - INTERP_TAPS/2 + 1 + t), with C the 10-bit signed coefficients in units of 1/256. A tap column that is not valid takes the nearest valid column. Below column 0 this is column 0, above the last column it is the last column, and inside a differential segment it is the nearer of that segment's carrier-0 column and the next segment's carrier-0 column (the lower one on a tie). INTERP_TAPS/2 multiplier pairs serve the taps, each pair used for two taps in the slot. INTERP_TAPS is 8 unless the synthesis record says otherwise, and throughput does not depend on it.
+The interpolator computes the channel estimate h for carrier k = 3c + f. For f = 0, h = e(c), or the nearest valid column's estimate where column c is not valid. For f = 1 and f = 2 it is the sum over taps t = 0 to INTERP_TAPS-1 of C(f-1, t) e(c - INTERP_TAPS/2 + 1 + t), with C the 10-bit signed coefficients in units of 1/256. A tap column that is not valid takes the nearest valid column. Below column 0 this is column 0, above the last column it is the last column, and inside a differential segment it is the nearer of that segment's carrier-0 column and the next segment's carrier-0 column (the lower one on a tie). INTERP_TAPS/2 multiplier pairs serve the taps, each pair used for two taps in the slot. INTERP_TAPS is 10, chosen at the first synthesis to bring the block nearest 32,000 cells (runs, first synthesis), and throughput does not depend on it.
 
 The equalizer divides each cell by its estimate:
 

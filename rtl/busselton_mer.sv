@@ -1,5 +1,5 @@
 module busselton_mer #(
-  parameter int INTERP_TAPS = 8
+  parameter int INTERP_TAPS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
