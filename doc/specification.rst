@@ -119,7 +119,7 @@ The cell's layer is that of segment rank i of the group. The deinterleaver addre
 Selected segment
 ~~~~~~~~~~~~~~~~
 
-``CONTROL.SEGMENT`` is taken at a symbol start. The tracker marks the first cell of each symbol with restart when the parameters in use or the selected segment differ from those of the previous symbol, when the symbol is under hold, or when the previous symbol was under hold. The restart flag travels with the symbol through the equalizer and the frequency deinterleaver to the time deinterleaver.
+``CONTROL.SEGMENT`` and ``CONTROL.LIST_READY`` are taken at a symbol start, in the first cycles of the slot after the symbol's first bin. A register write that completes within one slot of a symbol's first bin may therefore apply to that symbol or to the next. The tracker marks the first cell of each symbol with restart when the parameters in use or the selected segment differ from those of the previous symbol, when the symbol is under hold, or when the previous symbol was under hold. The restart flag travels with the symbol through the equalizer and the frequency deinterleaver to the time deinterleaver.
 
 Pilot unit
 ----------
@@ -164,12 +164,12 @@ MER unit
 
 The MER unit slices each equalized data cell of a QPSK, 16QAM or 64QAM layer to the nearest point of the layer's constellation (QPSK (+-1 +-j)/sqrt(2), 16QAM levels +-1 and +-3 over sqrt(10), 64QAM levels +-1 to +-7 over sqrt(42)), and adds the error power |z - ideal|^2 to the sum of the cell's carrier and to its layer's error sum, the ideal point's power |ideal|^2 to the layer's reference sum, and 1 to the layer's cell count. Powers are in units of 2^-16, and each cell's error power is rounded to that unit. Cells of a DQPSK layer are not accumulated, and the layer's bit in ``STATUS`` is set. MER in dB is 10 log10(reference / error) for a layer, and 10 log10(cells / error) for a carrier, with the carrier's cell count taken from the window length.
 
-A window starts with ``MER_CONTROL.START``. The unit first clears the per-carrier sums and the layer registers, which takes about 2,100 cycles, then accumulates from the next symbol start for ``MER_WINDOW`` symbols, and sets ``MER_DONE``. Symbols under hold are not counted. The per-carrier sums saturate at 2^32-1. The sum of carrier k is in word (k / 2) mod 2048 of memory k / 4096, the low 32 bits for even k.
+A window starts with ``MER_CONTROL.START``. The unit first clears the per-carrier sums and the layer registers, which takes about 2,100 cycles, then accumulates from the next symbol start for ``MER_WINDOW`` symbols, and sets ``MER_DONE``. A symbol start here is the symbol's first cell reaching the MER unit, about 20 slots after its first bin, so a window started in symbol s covers symbol s+1 only if the clear ends before that. Symbols under hold are not counted. The per-carrier sums saturate at 2^32-1. The sum of carrier k is in word (k / 2) mod 2048 of memory k / 4096, the low 32 bits for even k.
 
 Frequency deinterleaver
 -----------------------
 
-Two symbol buffers alternate. During symbol s the data cells of the selected group are written to one buffer at their deinterleaver address, as 8-bit I and Q (z scaled to 64 for 1.0, rounded to nearest with ties away from zero, saturated to -127 to 127), four cells to a word, one 16-bit lane at a time. After the last cell of symbol s, the other buffer is read: the Nd cells of the selected segment in data carrier order j, one per slot, during symbol s+1. A cell of the selected segment that was not written in symbol s reads as whatever the buffer held. A symbol under hold, or one whose selected layer is unused (modulation code 7), is not read out.
+Two symbol buffers alternate. During symbol s the data cells of the selected group are written to one buffer at their deinterleaver address, as 8-bit I and Q (z scaled to 64 for 1.0, rounded to nearest with ties away from zero, saturated to -127 to 127), four cells to a word, one 16-bit lane at a time. After the last cell of symbol s, the other buffer is read: the Nd cells of the selected segment in data carrier order j, one per slot, during symbol s+1. A symbol shorter than Nd slots plus the pipeline latency (a partial symbol after a jump in carrier index) has its output run on into the symbol after. A cell of the selected segment that was not written in symbol s reads as whatever the buffer held. A symbol under hold, or one whose selected layer is unused (modulation code 7), is not read out.
 
 Time deinterleaver
 ------------------
