@@ -1,0 +1,31 @@
+source flow/common.tcl
+read_stage 7_global_place
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+
+# synthesis leaves one tie cell of each kind
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# scan_en and scan_mode are free while the nets are repaired, because a constant net gets no buffer tree
+# and both switch in scan shift; timing is then repaired in functional mode
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+estimate_parasitics -placement
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+
+# timing repair can leave a slow edge behind where it moved a driver
+repair_design -slew_margin 10
+detailed_placement
+
+# supplies of the new tie cells and buffers
+global_connect
+
+write_stage 8_repair
