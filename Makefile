@@ -78,3 +78,15 @@ check-floorplan: $(BUILD_DIR)/7_legal.odb $(BUILD_DIR)/3_floorplan.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# the project's test: sign-off of the function, the flow through global placement with its
+# checks, and sign-off's early checks of constraints and placement on that database
+.PHONY: test signoff-function signoff-early
+test: signoff-function ci signoff-early
+
+signoff-function:
+	signoff lock
+	signoff run signoff/busselton_mer.toml --only lock,design,bench
+
+signoff-early: $(BUILD_DIR)/7_legal.odb
+	signoff run signoff/busselton_mer.toml --early $(BUILD_DIR)/7_legal.odb

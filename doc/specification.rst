@@ -211,6 +211,72 @@ clk's tree serves the whole block, from the north pin down the west stripe and e
 
 Every leaf buffer drives at most eight sinks, the fanout limit of the kit's Liberty, and every port register is placed near its pin so that port budgets count from the mean arrival.
 
+Floorplan
+---------
+
+The outline is sized from the scan-inserted netlist: the area of its cells and macros over the core area is 50% for the base outline (stepping A) and 56% for the reduced outline (stepping B), with the core about 1.4 times as tall as it is wide. The macros take 6.763 mm2 (13 x 0.4916 + 0.2639 + 0.0797 + 0.0281), so they set most of the outline.
+
+Every bus of the block starts or ends on the west edge, and the 2048x64 macros block Metal1 to Metal4 with all their pins on one long edge. All logic therefore lies in a west stripe that runs the full height, and the macros stand in a 3-column by 5-row array flush with the east core edge, so that the reduced outline only narrows the stripe. Rows face each other across three horizontal channels, and the pins of each macro face its channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (north to south)
+     - Macros
+     - Orientation
+     - Channel
+   * - 1
+     - pilot history (1024x64), per-carrier sums 0 and 1
+     - R0
+     - 1, below
+   * - 2
+     - symbol buffers 0 and 1
+     - MX
+     - 1, above
+   * - 3
+     - time-deinterleaver banks 0 to 2
+     - R0
+     - 2, below
+   * - 4
+     - banks 3 to 5
+     - MX
+     - 2, above
+   * - 5
+     - banks 6 to 8
+     - R0
+     - 3, below
+
+Rows 2 and 3, and rows 4 and 5, stand back to back with a 7.56 um gap that is a placement blockage. The table store and the previous-cell store stand in the north band above the pilot history, next to the AXI4-Lite pins. Every macro has a 20 um halo, and the columns are 40 um apart.
+
+Each channel holds a register at every macro pin that faces it (address, data, mask and read registers, as the plan's read path requires), about as much logic again, and the buses that run west to the stripe on Metal3 and Metal5 at half their tracks. The larger of the two needs sets a channel's minimum height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Facing pins
+     - Westward bits
+     - Minimum height
+   * - 1
+     - 1,034
+     - about 600 (pilot history 138, sums 267, symbol buffers 267)
+     - 292 um
+   * - 2
+     - 1,242
+     - about 250 (write bus 139, six 16-bit read lanes)
+     - 170 um
+   * - 3
+     - 621
+     - about 200 (write bus, three read lanes)
+     - 104 um
+
+The height that the 1.4 aspect leaves beyond these minima is shared among the channels in proportion. The scripts in flow/ compute every coordinate from the core size and find the macros by instance path, so the same scripts serve both outlines. The pins are placed by the same rules in both: the fe_ group at the north end of the west edge and the dm_ group at its south end, in the interface's order; clocks, AXI4-Lite and irq on the north edge and resets and scan on the south edge, all within 1.95 mm of the west corner, the western two thirds of the reduced outline's edges.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the standard-cell rows, Metal5 straps running east to west, which also cross the macros' Metal4 supply pins (VDD, VDDARRAY and VSS), and TopMetal1 straps running north to south, which carry the block's supply pins. TopMetal2 is left to the chip. The Metal5 straps are spaced so that most Metal5 tracks stay free for buses that cross the array. Static IR drop is held to 3% of the supply on each rail, VDD and VSS, at the typical corner with the workload's activity.
+
 Test modes
 ----------
 

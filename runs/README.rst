@@ -1,0 +1,35 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, in the functional mode. Before the clock tree, clocks are ideal and hold is not judged. Area is the standard-cell area (macros, 6.763 mm2, apart). Each run's record names the commit of its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first_synthesis
+     - 5b26172
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 626,310 (29,500 cells, INTERP_TAPS = 8)
+   * - place_base_01
+     - 7c2708e
+     - detailed placement
+     - +0.129
+     - 0.000
+     - not judged
+     - not routed
+     - not routed
+     - 736,588 after scan replacement, 51% of the core after repair
