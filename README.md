@@ -1,0 +1,33 @@
+# busselton-mer
+
+busselton-mer is the ISDB-T segmented MER analyzer block of a broadcast measurement ASIC. It takes one FFT bin every 11 cycles from the OFDM front end, classifies each carrier, estimates the channel from the scattered pilots, equalizes every cell, decodes TMCC, and accumulates the modulation error ratio per carrier and per layer. It also deinterleaves one selected segment in frequency and time and sends it to the demapper. The block is hardened flat on IHP SG13G2 at 89.40 MHz, with about 32,000 standard cells and 16 SRAM macros, in a base outline for stepping A and a reduced outline for stepping B.
+
+<img src="runs/place_base_01.png" width="260" alt="base outline after detailed placement">
+
+The documents are in doc/: the specification with its floorplan and clock plan (doc/specification.rst), the ports and registers (doc/interface.rst), the integration notes, the design review table and the test plan. Runs of the flow and their records are in runs/.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 89.40 MHz (11.186 ns), slow corner with 5% OCV, 0.34 ns setup uncertainty | WNS +0.129 ns, TNS 0 at detailed placement, ideal clocks | place_base_01 (7c2708e) |
+| AXI4-Lite clock | 44.70 MHz, synchronous to the core clock | met at placement, with 0.5 ns of pin skew allowed between the clocks | place_base_01 |
+| Throughput | one bin every 11 cycles | 11.0 cycles per bin (bench_bin_interval_cycles) | bench, workload run |
+| Size | about 32,000 standard cells, INTERP_TAPS 6 to 12 | 31,837 cells with INTERP_TAPS = 10 | first_synthesis |
+| Starting utilization | 50% base, 56% reduced | 50.0% base (3.27 x 4.59 mm core) | place_base_01 |
+| Hold, slow and fast corners | 50 ps uncertainty | not measured yet (no clock tree) | |
+| Static IR drop | 3% per rail | not measured yet | |
+| DRC and LVS | clean | not run yet (not routed) | |
+| Reduced outline | 56%, same pin coordinates, equivalent netlist | not built yet | |
+
+The block is not signed off. It has been placed, with its constraints, floorplan, power grid and placement checked. Scan stitching, clock trees, routing, GDS and the full sign-off run come next. What is open stands in signoff/pending.
+
+## Building and testing
+
+The test command is
+
+    make test
+
+It runs the sign-off command's lock, design and bench checks, the flow from synthesis through global placement with its own checks (every endpoint constrained, every constraint matching, macros legal, every supply pin connected, and the floorplan and pin targets in scripts/check_floorplan.py), and the sign-off command's early checks on the placed database. `make place` runs the flow through detailed placement and writes the timing report and the layout picture under build/busselton_mer/reports. `python3 model/generate_cases.py` rebuilds the bench's inputs in tests/cases from the reference model.
+
+Tools the project needs, all as installed on the build machine: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD with OpenSTA, Verilator, KLayout with its Python module, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` (standard cells and SRAM macros). build/ is a scratch folder; nothing under it is committed.
