@@ -44,30 +44,11 @@ module carrier_tracker
   output logic                        event_list_stale
 );
 
-  localparam logic [3:0] NO_SEGMENT  = 4'd13;
   localparam logic [9:0] LIST_START  = 10'd384;
   localparam logic [2:0] LIST_END    = 3'd7;
   localparam logic [3:0] LAST_PHASE  = 4'd10;
   localparam logic [1:0] GROUP_NONE  = 2'd3;
 
-  function automatic logic [3:0] segment_at(input logic [3:0] position);
-    case (position)
-      4'd0:    return 4'd11;
-      4'd1:    return 4'd9;
-      4'd2:    return 4'd7;
-      4'd3:    return 4'd5;
-      4'd4:    return 4'd3;
-      4'd5:    return 4'd1;
-      4'd6:    return 4'd0;
-      4'd7:    return 4'd2;
-      4'd8:    return 4'd4;
-      4'd9:    return 4'd6;
-      4'd10:   return 4'd8;
-      4'd11:   return 4'd10;
-      4'd12:   return 4'd12;
-      default: return NO_SEGMENT;
-    endcase
-  endfunction
 
   // slot counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,7 +183,7 @@ module carrier_tracker
         position_next = 4'(position);
       end
     end
-    segment_next = segment_at(position_next);
+    segment_next = segment_number(position_next);
 
     if (start_next || segment_next != cell_segment) begin
       data_index_next = '0;

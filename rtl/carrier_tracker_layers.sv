@@ -32,23 +32,6 @@ module carrier_tracker_layers
   localparam logic [1:0] GROUP_PARTIAL      = 2'd2;
   localparam logic [1:0] GROUP_NONE         = 2'd3;
 
-  function automatic logic [3:0] segment_at(input int position);
-    case (position)
-      0:       return 4'd11;
-      1:       return 4'd9;
-      2:       return 4'd7;
-      3:       return 4'd5;
-      4:       return 4'd3;
-      5:       return 4'd1;
-      6:       return 4'd0;
-      7:       return 4'd2;
-      8:       return 4'd4;
-      9:       return 4'd6;
-      10:      return 4'd8;
-      11:      return 4'd10;
-      default: return 4'd12;
-    endcase
-  endfunction
 
   // layer sizes from the parameters being taken, modulation and interleave from the symbol's copy
   logic [2:0] mod_a;
@@ -162,11 +145,11 @@ module carrier_tracker_layers
 
   always_comb begin
     for (int position = 0; position < 13; position++) begin
-      if (segment_at(position) < end_a) begin
+      if (segment_number(4'(position)) < end_a) begin
         differential_next[position] = differential_a;
-      end else if (segment_at(position) < end_b) begin
+      end else if (segment_number(4'(position)) < end_b) begin
         differential_next[position] = differential_b;
-      end else if (segment_at(position) < end_c) begin
+      end else if (segment_number(4'(position)) < end_c) begin
         differential_next[position] = differential_c;
       end else begin
         differential_next[position] = 1'b0;

@@ -63,22 +63,6 @@ module interpolator
     limits_t            limits;
   } window_t;
 
-  // carriers stay below 6144, so the quotient fits in 11 bits
-  function automatic logic [12:0] divide_by_three(input logic [12:0] value);
-    logic [1:0]  remainder;
-    logic [2:0]  partial;
-    logic [10:0] quotient;
-    remainder = 2'd0;
-    quotient = '0;
-    for (int bit_index = 12; bit_index >= 0; bit_index--) begin
-      partial = {remainder, value[bit_index]};
-      if (bit_index < 11) begin
-        quotient[bit_index] = (partial >= 3'd3);
-      end
-      remainder = (partial >= 3'd3) ? 2'(partial - 3'd3) : partial[1:0];
-    end
-    return {quotient, remainder};
-  endfunction
 
   // the column that feeds a tap: its own, or the nearest valid one below or above
   function automatic logic [1:0] tap_source(input logic signed [5:0] tap, input limits_t limits);

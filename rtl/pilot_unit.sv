@@ -35,22 +35,6 @@ module pilot_unit
   // the tracker hands a cell over in phase 10, and the previous cell moves on in the same edge
   localparam logic [3:0] PHASE_ARRIVAL = 4'd10;
 
-  // carriers stay below 6144, so the quotient fits in 11 bits
-  function automatic logic [12:0] divide_by_three(input logic [12:0] value);
-    logic [1:0]  remainder;
-    logic [2:0]  partial;
-    logic [10:0] quotient;
-    remainder = 2'd0;
-    quotient = '0;
-    for (int bit_index = 12; bit_index >= 0; bit_index--) begin
-      partial = {remainder, value[bit_index]};
-      if (bit_index < 11) begin
-        quotient[bit_index] = (partial >= 3'd3);
-      end
-      remainder = (partial >= 3'd3) ? 2'(partial - 3'd3) : partial[1:0];
-    end
-    return {quotient, remainder};
-  endfunction
 
   // input cell
   logic        input_valid;

@@ -69,24 +69,7 @@ module tmcc_ac
 
   logic [3:0] watched_segment;
 
-  always_comb begin
-    case (cfg_ac_segment)
-      4'd0:    watched_segment = 4'd11;
-      4'd1:    watched_segment = 4'd9;
-      4'd2:    watched_segment = 4'd7;
-      4'd3:    watched_segment = 4'd5;
-      4'd4:    watched_segment = 4'd3;
-      4'd5:    watched_segment = 4'd1;
-      4'd6:    watched_segment = 4'd0;
-      4'd7:    watched_segment = 4'd2;
-      4'd8:    watched_segment = 4'd4;
-      4'd9:    watched_segment = 4'd6;
-      4'd10:   watched_segment = 4'd8;
-      4'd11:   watched_segment = 4'd10;
-      4'd12:   watched_segment = 4'd12;
-      default: watched_segment = 4'd15;
-    endcase
-  end
+  assign watched_segment = segment_number(cfg_ac_segment);
 
   // capture
 
