@@ -6,7 +6,7 @@ The block is verified by one self-checking testbench, ``tb_busselton_mer`` in ``
 Model and test data
 -------------------
 
-``model/busselton_mer_model.py`` holds a transmitter and a receiver. The transmitter maps random QPSK, 16QAM, 64QAM or DQPSK cells per layer, delays data carrier j of each segment by I m(j) symbols, interleaves across the segments of each group, rotates and randomizes as the exact inverse of the deinterleaver address in the specification, and adds scattered and continual pilots from the PRBS, TMCC and AC carriers as DBPSK, a flat complex channel gain and Gaussian noise on the data cells. The receiver follows the specification: classification and counts, pilot columns with smoothing, nearest-valid interpolation with the reset coefficients, equalization, TMCC demodulation from 4-bit previous cells, majority vote, frame sync, parity and information fields, parameters in use with switching and hold, MER per layer and per carrier, and the frequency and time deinterleavers with restart.
+``model/busselton_mer_model.py`` holds a transmitter and a receiver. The transmitter maps random QPSK, 16QAM, 64QAM or DQPSK cells per layer, delays data carrier j of each segment by I m(j) symbols, interleaves across the segments of each group, rotates and randomizes as the exact inverse of the deinterleaver address in the specification, and adds scattered and continual pilots from the PRBS, TMCC and AC carriers as DBPSK, a complex channel gain and Gaussian noise on the data cells. The channel is flat except in the edges run, which has a second path of 0.35 at a delay of 40 samples, so that neighbouring pilot columns differ by about 5% and each interpolation tap has its own effect on the cells. The receiver follows the specification: classification and counts, pilot columns with smoothing, nearest-valid interpolation over INTERP_TAPS = 10 taps with the reset or the written coefficients, equalization, TMCC demodulation from 4-bit previous cells, majority vote, frame sync, parity and information fields, parameters in use with switching and hold, MER per layer and per carrier, and the frequency and time deinterleavers with restart.
 
 ``python3 model/generate_cases.py`` rewrites ``tests/cases/`` from fixed seeds, one folder per run, in about 3 s. ``python3 model/self_test.py`` checks the model itself: the address map is a permutation of every group, deinterleaving returns the transmitted cells, the total delay is 95 I, and TMCC frames pass the parity check and fail it with any bit flipped.
 
@@ -21,6 +21,8 @@ Model and test data
      - Class, coherent flag and PRBS bit of every carrier, before and after a change of the transmitted parameters
    * - data.hex, data1.hex
      - Data cells of each carrier for one period of symbols (noise included), and the AC bits
+   * - pilot.hex
+     - Pilot amplitude of each carrier with the channel applied, also used for the TMCC and AC carriers
    * - tmcc.hex
      - TMCC bit of each bench symbol and the number of TMCC carriers sent inverted
    * - table0.hex, table1.hex
@@ -42,6 +44,12 @@ Sparse symbols
 
 A nonzero interleave length needs 95 I symbols (380 in mode 1 at I = 4) before dm_valid rises, and a TMCC frame needs 204 symbols. At about 150,000 simulated cycles per second the full band would take 40 s for the interleave run alone. Those runs therefore send sparse symbols: carriers 648 to 756 (the partial-reception segment at position 6 and the first carrier of position 7, whose column the last cells interpolate from) and carrier Nc-1, 110 bins instead of 1,405. The interface defines the jump from 756 to Nc-1 as a sequence error: the bin is taken and the PRBS follows the index, and the equalizer releases the last cells when Nc-1 arrives. The partial-reception segment is a group of its own, so its deinterleaving does not depend on the carriers left out. The tracker reads the special-carrier list entry by entry, so a sparse symbol must leave it time to pass the entries below its first carrier: in mode 1, 19 entries lie below carrier 648 and the first special carrier of the range comes 35 bins later. The mode 3 run therefore takes position 0 (carriers 0 to 431), where no entry has to be skipped. INPUT_ERROR is set in every sparse symbol, so those runs do not check it.
 
+A sparse symbol lasts 110 slots (1,210 cycles), which changes the timing of the firmware's part in three places.
+
+* ``CONTROL.SEGMENT`` and ``LIST_READY`` are taken in the slot after a symbol's first bin, and a write within one slot of that bin may apply to either symbol. Writes meant for a symbol are therefore made 20 bins after the first bin of the symbol before it, never on the first bin.
+* The MER unit's clear (about 2,100 cycles) is longer than a sparse symbol, and the window opens at the first symbol start that the MER unit sees after the clear, about 20 slots after that symbol's first bin. ``START`` for a window beginning at symbol s is written at the first bin of symbol s-2. The clear then ends about 700 cycles after the start of s-1 and about 500 cycles before the start of s.
+* The 96 output cells of a sparse symbol need more slots than a symbol has, so the output of symbol s, sent during s+1, runs on into s+2. ``rst_n`` cuts whatever is being sent, so the resets run asserts it only after the last checked output symbol has sent all its cells.
+
 Runs
 ----
 
@@ -49,35 +57,38 @@ Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns
 
 .. list-table:: Testbench runs
    :header-rows: 1
+   :widths: 12 26 42 20
 
    * - Run
      - Stimulus
      - Checks
      - Covers
    * - workload
-     - Mode 1, 14 full symbols at one bin every 11 cycles, layer A QPSK on segments 0 to 3 and layer B 64QAM on segments 4 to 12, all coherent, I = 0, noise at 20 and 30 dB
-     - ``FIGURE bin_interval_cycles`` from ``BIN_COUNT`` over symbols 2 to 8; MER of both layers and all 1,405 per-carrier sums, read while the datapath runs; dm_ cells of symbols 5 to 12; change of segment 5 to 2 with the new segment's cells in the very next symbol; CLASS_COUNT and AC_BITS; 48 table store words read back during traffic; write and read of one register in the same cycle; IRQ_STATUS W1C and irq; byte strobes; read-only and empty addresses; reset values and COEFFICIENT reset pair; overrun (bin dropped, BIN_COUNT exact) and sequence error (INPUT_ERROR)
-     - Throughput figure and power activity; firmware accesses meeting the datapath; segment change at I = 0
+     - Mode 1, 14 full symbols at one bin every 11 cycles, layer A QPSK on segments 0 to 3 and layer B 64QAM on segments 4 to 12, all coherent, I = 0, noise at 20 and 30 dB. Four cells of symbol 9 are sent at three times their constellation amplitude.
+     - ``FIGURE bin_interval_cycles`` from ``BIN_COUNT`` over symbols 2 to 8. A window started at symbol 3 and started again in symbol 4, after it has taken part of symbol 4, so only the second window may show in MER of both layers and in all 1,405 per-carrier sums, which are read while the datapath runs. ``STATUS.MER_BUSY`` after each ``START`` and after ``MER_DONE``. dm_ cells of symbols 5 to 12, including dm_i and dm_q saturated at 127 and -127. Change of segment 5 to 2 with the new segment's cells in the very next symbol. CLASS_COUNT and AC_BITS. 48 table store words read back during traffic. Write and read of one register in the same cycle. IRQ_STATUS W1C and irq. Byte strobes, read-only and empty addresses, reset values and the COEFFICIENT reset pair. Overrun (bin dropped, BIN_COUNT exact). Sequence error (INPUT_ERROR) in symbol 13, which skips the scattered pilot at carrier 600 and whose dm_ cells are checked after the jump.
+     - S1, S4 at I = 0. Throughput figure and power activity. Firmware accesses meeting the datapath. START during a running window.
    * - edges
-     - Mode 2, 8 full symbols, partial reception with segment 0 QPSK, layer B DQPSK on segments 1 and 2, layer C 16QAM on 10 segments
-     - Per-carrier sums at carriers 0 to 23, Nc-24 to Nc-1 and 12 carriers each side of both differential segments; MER of layers A and C, none in layer B; STATUS DQPSK bit; dm_ cells of the differential segment 1; CLASS_COUNT
-     - R4; mode 2; partial-reception group
+     - Mode 2, 8 full symbols, partial reception with segment 0 QPSK, layer B DQPSK on segments 1 and 2, layer C 16QAM on 10 segments. Two-path channel. Written coefficients with a distinct value on each of the ten taps. ``TMCC_SHIFT`` 10, ``AC_SEGMENT`` 6.
+     - Per-carrier sums at carriers 0 to 23, Nc-24 to Nc-1 and 12 carriers each side of both differential segments. MER of layers A and C, none in layer B. STATUS DQPSK bit. dm_ cells of the differential segment 1. CLASS_COUNT. COEFFICIENT read back. AC_BITS of position 6, which differ from those at ``TMCC_SHIFT`` 8 in three bits because previous cells quantize to zero.
+     - R4 with taps reaching four columns past the valid range. Mode 2. Partial-reception group. Written coefficients and a channel that is not flat.
    * - mode3_differential
      - Mode 3, all 13 segments DQPSK, 4 full symbols then 18 sparse symbols of position 0, one TMCC symbol with a 10 to 10 tie and one with 9 of 20 carriers inverted
-     - CLASS_COUNT with the 626-entry list (4,992 data, 14 CP, 260 TMCC, 104 AC1, 247 AC2); AC_BITS of position 12, which use the highest of the 364 previous-cell places; dm_ cells of symbols 1 to 3; frame sync through a tie (counted as 0) and a minority, FRAME_LOCKED, FRAME_SYMBOL, LOCK_CHANGE
-     - R3; mode 3; TMCC majority
+     - CLASS_COUNT with the 626-entry list (4,992 data, 14 CP, 260 TMCC, 104 AC1, 247 AC2). AC_BITS of position 12, which use the highest of the 364 previous-cell places. dm_ cells of symbols 1 to 3. Frame sync through a tie (counted as 0) and a minority, FRAME_LOCKED, FRAME_SYMBOL, LOCK_CHANGE. STATUS.SP_LOCKED low, because no coherent carrier is sent.
+     - R3. Mode 3. TMCC majority.
    * - interleave
-     - Mode 1, 411 sparse symbols, partial-reception segment 0 in 16QAM at interleave code 1 (I = 4), forced parameters; TMCC frame 0 good, frame 1 with B25 inverted
-     - dm_valid low for every output symbol before 95 I symbols of the sequence that the segment change at symbol 9 restarts; dm_ cells of output symbols 389 to 393; no dm_valid after a change to another segment at symbol 394; MER of a window at symbol 380; PARITY_COUNT 1 good and 1 bad, TMCC_INFO and TMCC_STATE of frame 0, PARITY_ERROR and LOCK_CHANGE
-     - R1 (I below the greatest); segment change at I > 0; parity of good and corrupted frames
+     - Mode 1, 427 sparse symbols, partial-reception segment 0 in 16QAM at interleave code 1 (I = 4), forced parameters. TMCC frame 0 good, frame 1 with B8 and B25 inverted, no frame after it.
+     - dm_valid low for every output symbol before 95 I symbols of the sequence that the segment change at symbol 9 restarts. dm_ cells of output symbols 389 to 393. No dm_valid after a change to another segment at symbol 394. MER of a window at symbol 380. PARITY_COUNT 1 good and 1 bad, TMCC_INFO and TMCC_STATE of frame 0, PARITY_ERROR, LOCK_CHANGE and SP_LOCKED. FRAME_LOCKED kept through frame 1, whose sync word is broken, and cleared with LOCK_CHANGE at symbol 16 of frame 2 (symbol 425).
+     - R1 (I below the greatest). S4 at I > 0. Parity of good and corrupted frames. Loss of frame lock.
    * - tmcc
-     - Mode 1, 412 sparse symbols, parameters from TMCC; frame 0 announces unused current parameters with countdown 0 and next parameters in which segment 1 is DQPSK; frame 1 announces layer C in 16QAM in place of 64QAM
-     - Switch at the start of frame 1 by the countdown: PARAM_IN_USE, PARAM_SWITCH, LIST_STALE, LIST_READY cleared, STATUS.HOLD for two symbols, no dm_valid for the held symbols; list reloaded in a gap between symbols, then dm_ cells of every output symbol to the end (I = 0); a window started before the hold counts only the symbols after it; switch at frame 2 because the current information differs, dm_frame on frame symbol 0; smoothing shift 2
-     - Parameters following TMCC; parameter switch with a type change (hold and reload); restart with I = 0
+     - Mode 1, 412 sparse symbols, parameters from TMCC. Frame 0 announces unused current parameters with countdown 0 and next parameters in which segment 1 is DQPSK. Frame 1 announces layer C in 16QAM in place of 64QAM.
+     - Switch at the start of frame 1 by the countdown: PARAM_IN_USE, PARAM_SWITCH, LIST_STALE, LIST_READY cleared, STATUS.HOLD for two symbols, no dm_valid for the held symbols. List reloaded in a gap between symbols, then dm_ cells of every output symbol to the end (I = 0). A window started before the hold counts only the symbols after it. Switch at frame 2 because the current information differs, dm_frame on frame symbol 0. Smoothing shift 2.
+     - S5. Parameters following TMCC. Restart with I = 0.
    * - resets
-     - Mode 1, 34 sparse symbols, partial-reception segment 0 in QPSK
-     - s_axi_aresetn alone for 100 cycles while a window runs: AXI outputs and irq low, datapath and window go on, CONTROL kept, first read after release served; 11 s_axi_aresetn pulses 0 to 10 cycles after a per-carrier sum read was accepted, each followed by a read of ID in the first cycle after release and a second sum read; rst_n alone with a write in progress (SLVERR, table word not written) and with a read in progress (SLVERR, data 0), no address or data accepted during rst_n, first read after release served, registers at reset values; firmware restart in mid-symbol and dm_ cells after it
-     - R5; both resets alone in mid-traffic; first access after each reset
+     - Mode 1, 34 sparse symbols, partial-reception segment 0 in QPSK. After rst_n the firmware loads a list without the AC1 entry at carrier 727.
+     - s_axi_aresetn alone for 100 cycles while a window runs: AXI outputs and irq low, datapath and window go on, CONTROL kept, first read after release served. 11 s_axi_aresetn pulses 0 to 10 cycles after a per-carrier sum read was accepted, each followed by a read of ID in the first cycle after release and a second sum read. rst_n alone with a write in progress (SLVERR, table word not written) and with a read in progress (SLVERR, data 0), no address or data accepted during rst_n, first read after release served, registers at reset values, dm_mod back at its value after the first reset. Firmware restart in mid-symbol. MAP_ERROR clear with the full list and set once segment 0 yields 97 data cells. dm_ cells after the restart with the shifted data index.
+     - R5, S3. Each reset alone in mid-traffic, first access after each reset. MAP_ERROR.
+
+Every run compares ``STATUS.SP_LOCKED`` with the model at its last register check. Every run judges dm_valid only after rst_n has been low for two clk edges, so that a netlist that starts from random state is not judged before its reset has acted.
 
 Tolerances
 ----------
@@ -109,15 +120,19 @@ The testbench takes these readings where the specification leaves a choice.
 * Firmware sets ``LIST_READY`` only after the first symbol has started, so symbol 0 is always under hold. The runs therefore pass whether forced parameters are taken at the register write or at the next symbol start.
 * The symbol at which a TMCC switch changes a segment's type is itself under hold, and STATUS.HOLD is read in it.
 * "Current information differs from the parameters in use" compares the fields of the PARAM_IN_USE layout only, not the coding rate.
-* A window covers the first ``MER_WINDOW`` symbols that are not under hold and start after the ``START`` write. ``START`` is written early in a symbol so that the clear ends long before the next symbol start.
+* A window covers the first ``MER_WINDOW`` symbols that are not under hold and that start at the MER unit after the clear has ended. In full symbols ``START`` is written early in the symbol before the window, and in sparse symbols at the first bin two symbols before it (see Sparse symbols).
 * ``CLASS_COUNT`` and ``AC_BITS`` read in symbol s give symbol s-1. ``AC_SEGMENT`` is 12 and the read is made before that position's carriers arrive, so both readings of "last symbol" agree.
 * The dm_ output of input symbol s starts after bin Nc-1 of s has been sent and ends before bin Nc-1 of s+1, and the testbench attributes output symbols this way.
 * The TMCC unit keeps demodulating and counting frames while the block is under hold.
 * ``STATUS.FRAME_SYMBOL`` may step at the symbol start or once the symbol's TMCC bit is known, so the testbench accepts the number of the current symbol or of the one before.
 * After reset the unused layers are not DQPSK, so STATUS reads 0.
+* ``STATUS.MER_BUSY`` is high from ``START`` until ``MER_DONE`` is set.
+* ``STATUS.SP_LOCKED`` is high in steady state whenever coherent carriers are received, and stays low when every segment is differential, because four equal sums always give phase 0.
+* dm_mod has a reset value, which is the same after every reset.
+* The extra data cells of a segment with ``MAP_ERROR`` are left out of the MER sums as well as the deinterleaver. No checked window contains such a segment, so this reading is not tested. ``MAP_ERROR`` is read only after a symbol that is not under hold.
 * A sparse symbol is processed like a full one apart from ``INPUT_ERROR``.
 
 Not covered
 -----------
 
-Loss of frame lock after two frames without the sync word, an ``IRQ_STATUS`` write in the cycle in which hardware sets the same bit, saturation of the per-carrier sums and of dm_ at 127, ``MAP_ERROR``, ``MER_CONTROL.START`` during a running window, written interpolation coefficients, ``TMCC_SHIFT`` other than 8 and channels other than flat are not exercised. Scan is checked by the chain-flush simulation and unknown values after reset by the four-state simulation, outside this testbench.
+An ``IRQ_STATUS`` write in the cycle in which hardware sets the same bit, saturation of the per-carrier sums, and ``TMCC_SHIFT`` values other than 8 and 10 are not exercised. Scan is checked by the chain-flush simulation and unknown values after reset by the four-state simulation, outside this testbench.

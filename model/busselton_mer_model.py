@@ -23,6 +23,7 @@ TERMINATOR = 7
 DQPSK, QPSK, QAM16, QAM64, UNUSED = 0, 1, 2, 3, 7
 
 UNIT = 1024
+INTERP_TAPS = 10
 LEVELS = {
     QPSK: np.array([-1.0, 1.0]) / np.sqrt(2.0),
     QAM16: np.array([-3.0, -1.0, 1.0, 3.0]) / np.sqrt(10.0),
@@ -292,18 +293,19 @@ class Transmitter:
     """Builds the bins that the testbench sends. The data cells repeat every `period`
     symbols, and the pilots, TMCC and AC carriers follow the list of `entries`."""
 
-    def __init__(self, mode, params, table, entries, period, gain, snr_db, seed, offset=0, sign=None):
+    def __init__(self, mode, params, table, entries, period, gain, snr_db, seed, offset=0, sign=None,
+                 channel=None, boost=()):
         assert period % 4 == 0
         self.mode = mode
         self.figures = MODES[mode]
         self.params = params
         self.period = period
-        self.gain = gain
         nc, nd = self.figures["nc"], self.figures["nd"]
+        self.gain = gain * (np.ones(nc) if channel is None else channel)
         self.entries = dict(entries)
         self.w = prbs(nc)
-        self.pilot = np.round(UNIT * gain * 4.0 / 3.0)
-        self.pilot = complex(int(self.pilot.real), int(self.pilot.imag))
+        pilot = UNIT * self.gain * 4.0 / 3.0
+        self.pilot = np.round(pilot.real) + 1j * np.round(pilot.imag)
         rng = np.random.default_rng(seed)
         layer = params.layer_of_segment()
         differential = params.differential()
@@ -311,6 +313,9 @@ class Transmitter:
         for number in range(13):
             modulation = params.modulation(layer[number]) if layer[number] is not None else QPSK
             self.source[number] = constellation_points(modulation, period * nd, rng).reshape(period, nd)
+        # cells far outside the constellation, to drive dm_ into saturation
+        for number, phase, j, factor in boost:
+            self.source[number][phase, j] *= factor
         self.kinds = []
         self.data = np.zeros((period, nc), dtype=complex)
         self.ac_bits = rng.integers(0, 2, (period, nc))
@@ -341,7 +346,7 @@ class Transmitter:
             noise = rng.standard_normal((2, nc)) * sigma / np.sqrt(2.0)
             noise = np.clip(noise, -4 * sigma / np.sqrt(2.0), 4 * sigma / np.sqrt(2.0))
             cells = cells + noise[0] + 1j * noise[1]
-            values = gain * UNIT * cells
+            values = self.gain * UNIT * cells
             self.data[phase] = np.round(values.real) + 1j * np.round(values.imag)
         self.sign = np.zeros(nc, dtype=np.int64) if sign is None else sign
 
@@ -358,14 +363,15 @@ class Transmitter:
         kinds = self.kinds[phase]
         bins = self.data[phase].copy()
         pilots = (kinds == SP) | (kinds == CP)
-        bins[pilots] = np.where(self.w[pilots] == 1, -self.pilot, self.pilot)
+        bins[pilots] = np.where(self.w[pilots] == 1, -self.pilot[pilots], self.pilot[pilots])
         tmcc_index = np.cumsum(kinds == TMCC) - 1
         flip = np.zeros(len(kinds), dtype=np.int64)
         flip[kinds == TMCC] = (tmcc_index[kinds == TMCC] < flips).astype(np.int64)
         bits = np.where(kinds == TMCC, tmcc_bit ^ flip, self.ac_bits[phase])
         special = (kinds == TMCC) | (kinds == AC1) | (kinds == AC2)
         self.sign[special] ^= bits[special]
-        bins[special] = np.where((self.w[special] ^ self.sign[special]) == 1, -self.pilot, self.pilot)
+        bins[special] = np.where((self.w[special] ^ self.sign[special]) == 1, -self.pilot[special],
+                                 self.pilot[special])
         return bins
 
 
@@ -392,7 +398,7 @@ class Receiver:
     pilot phase is taken from the bench's symbol count, which is right once the search
     or the frame has locked."""
 
-    def __init__(self, mode, smooth_shift=0, tmcc_shift=8, ac_position=0, offset=0):
+    def __init__(self, mode, smooth_shift=0, tmcc_shift=8, ac_position=0, offset=0, coefficients=None):
         self.mode = mode
         self.offset = offset
         self.figures = MODES[mode]
@@ -402,9 +408,13 @@ class Receiver:
         self.ac_position = ac_position
         self.w = prbs(nc)
         self.columns = np.zeros(nc // 3 + 1, dtype=complex)
-        self.coefficients = np.zeros((2, 8))
-        self.coefficients[0, 3], self.coefficients[0, 4] = 171, 85
-        self.coefficients[1, 3], self.coefficients[1, 4] = 85, 171
+        self.coefficients = np.zeros((2, INTERP_TAPS))
+        if coefficients is None:
+            middle = INTERP_TAPS // 2
+            self.coefficients[0, middle - 1], self.coefficients[0, middle] = 171, 85
+            self.coefficients[1, middle - 1], self.coefficients[1, middle] = 85, 171
+        else:
+            self.coefficients[:, :] = coefficients
         self.previous = np.zeros(512, dtype=complex)
         self.tmcc_history = []
         self.locked = False
@@ -452,8 +462,8 @@ class Receiver:
         for phase in (1, 2):
             chosen = f == phase
             total = np.zeros(np.sum(chosen), dtype=complex)
-            for t in range(8):
-                column = np.clip(c[chosen] - 3 + t, 0, last)
+            for t in range(INTERP_TAPS):
+                column = np.clip(c[chosen] - INTERP_TAPS // 2 + 1 + t, 0, last)
                 total += self.coefficients[phase - 1, t] * self.columns[substitute[column]]
             h[chosen] = total / 256.0
         return h
@@ -493,6 +503,8 @@ class Receiver:
         if received is not None:
             kinds[~received] = ABSENT
         record["counts"] = [int(np.sum(kinds == kind)) for kind in (DATA, SP, CP, TMCC, AC1, AC2)]
+        record["map_error"] = any(np.sum(kinds[position * ns:(position + 1) * ns] == DATA) > nd
+                                  for position in range(13))
         record["frame_symbol"] = self.frame_symbol
 
         # pilots

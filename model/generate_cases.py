@@ -6,8 +6,8 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from busselton_mer_model import (AC1, AC2, CP, DATA, DQPSK, MODES, POSITION_OF_SEGMENT, QAM16,
-                                 QAM64, QPSK, SP, TMCC, UNUSED, FRAME_LENGTH, Params, Receiver,
+from busselton_mer_model import (AC1, AC2, CP, DATA, DQPSK, INTERP_TAPS, MODES, POSITION_OF_SEGMENT,
+                                 QAM16, QAM64, QPSK, SP, TMCC, UNUSED, FRAME_LENGTH, Params, Receiver,
                                  Transmitter, prbs, randomization_table, special_carriers,
                                  table_image, tmcc_frame)
 
@@ -18,6 +18,10 @@ COMMAND = "python3 model/generate_cases.py"
 # bench symbol 0 is frame symbol 203 unless a run says otherwise, so frame 0 starts at bench symbol 1
 FRAME_OFFSET = 203
 SNR_DB = {DQPSK: 20.0, QPSK: 20.0, QAM16: 26.0, QAM64: 30.0}
+EDGES_TMCC_SHIFT = 10
+EDGES_AC_POSITION = 6
+# a scattered pilot in the skip symbol, so the jump past it loses no data cell
+SKIPPED_CARRIER = 600
 
 # cfg.hex word indices, the same as in tb/tb_busselton_mer.sv
 CFG = dict(
@@ -31,7 +35,8 @@ CFG = dict(
     figure_to=44, window2_start=45, window2_length=46, frame_symbol=47, layers=48,
     layers2=66, hold_symbol=84, switch_symbol=85, switch_param=86, frame_offset=87,
     reset_symbol=88, tx_switch=91, sparse_from=92, sparse_to=93, sparse_low=94,
-    sparse_high=95, overrun_symbol=96, skip_symbol=97,
+    sparse_high=95, overrun_symbol=96, skip_symbol=97, coefficients=98, coefficients_written=118,
+    unlock_symbol=119, map_error_symbol=120,
 )
 
 
@@ -51,6 +56,13 @@ def layers(*items, partial=False):
     return Params([(modulation, code, count) for modulation, code, count in items], partial)
 
 
+def two_path(mode, amplitude, delay):
+    figures = MODES[mode]
+    k = np.arange(figures["nc"])
+    fft = 1024 * 2 ** mode
+    return (1.0 + amplitude * np.exp(-2j * np.pi * k * delay / fft)) / (1.0 + amplitude / 2.0)
+
+
 def epochs(run):
     tx = run["tx"]
     return tx if isinstance(tx, list) else [(0, tx)]
@@ -63,9 +75,12 @@ def simulate(run):
     offset = run.get("offset", FRAME_OFFSET)
     table = randomization_table(mode)
 
-    def entries_for(params):
-        return special_carriers(mode, [POSITION_OF_SEGMENT[n] for n in range(13)
-                                       if params.differential()[n]])
+    def entries_for(params, drop=()):
+        entries = special_carriers(mode, [POSITION_OF_SEGMENT[n] for n in range(13)
+                                          if params.differential()[n]])
+        return [(k, kind) for k, kind in entries if k not in drop]
+
+    channel = two_path(mode, *run["channel"]) if "channel" in run else None
 
     sign = np.zeros(nc, dtype=np.int64)
     transmitters = []
@@ -73,8 +88,10 @@ def simulate(run):
         entries = entries_for(params)
         transmitters.append((first, entries, Transmitter(
             mode, params, table, entries, run["period"], run["gain"], SNR_DB,
-            run["seed"] + 100 * index, offset, sign)))
+            run["seed"] + 100 * index, offset, sign, channel, run.get("boost", ()))))
     lists = [entries_for(params) for params in run["lists"]]
+    if "drop" in run:
+        lists[-1] = entries_for(run["lists"][-1], run["drop"])
     images = [table_image(mode, entries, table) for entries in lists]
 
     frames = [tmcc_frame(index, *frame[:3], corrupt=frame[3] if len(frame) > 3 else ())
@@ -92,8 +109,9 @@ def simulate(run):
     list_index = 0
     for s in range(run["symbols"]):
         if s == 0 or s == run.get("reset_symbol"):
-            receiver = Receiver(mode, run.get("smooth", 0), 8, run.get("ac_position", 12), offset)
-            list_index = 0
+            receiver = Receiver(mode, run.get("smooth", 0), run.get("tmcc_shift", 8),
+                                run.get("ac_position", 12), offset, run.get("coefficients"))
+            list_index = len(lists) - 1 if s > 0 and "drop" in run else 0
         if s in run.get("changes", {}):
             segment = run["changes"][s]
         if s == run.get("reload_symbol"):
@@ -103,6 +121,9 @@ def simulate(run):
         transmitter = [item for item in transmitters if item[0] <= s][-1][2]
         bins = transmitter.symbol(s, tmcc_words[s] & 1, tmcc_words[s] >> 4)
         received = None
+        if s == run.get("skip_symbol"):
+            received = np.ones(nc, dtype=bool)
+            received[SKIPPED_CARRIER] = False
         if "sparse" in run and run["sparse"][0] <= s < run["sparse"][1]:
             received = np.zeros(nc, dtype=bool)
             received[run["sparse"][2]:run["sparse"][3] + 1] = True
@@ -157,11 +178,15 @@ def write_run(run):
     cfg[CFG["nd"]] = nd
     cfg[CFG["symbols"]] = run["symbols"]
     cfg[CFG["period"]] = run["period"]
-    cfg[CFG["pilot"]] = pack(transmitter.pilot)
+    cfg[CFG["pilot"]] = pack(transmitter.pilot[0])
+    if "coefficients" in run:
+        cfg[CFG["coefficients"]:CFG["coefficients"] + 2 * INTERP_TAPS] = [
+            int(value) & 0x3FF for row in run["coefficients"] for value in row]
+        cfg[CFG["coefficients_written"]] = 1
     forced = run.get("forced")
     cfg[CFG["control"]] = mode | (run["segment"] << 8) | (int(forced is not None) << 16)
     cfg[CFG["forced"]] = forced.word() if forced is not None else 0x7FFFFFFF
-    cfg[CFG["pilot_register"]] = (run.get("smooth", 0) | (8 << 8)
+    cfg[CFG["pilot_register"]] = (run.get("smooth", 0) | (run.get("tmcc_shift", 8) << 8)
                                   | (run.get("ac_position", 12) << 16))
     cfg[CFG["list_length0"]] = result["images"][0][1]
     cfg[CFG["list_length1"]] = result["images"][-1][1]
@@ -218,6 +243,9 @@ def write_run(run):
             header = 1 | (dm["modulation"] << 4) | (int(bool(dm["frame"])) << 8)
             cells = [((int(c.real) & 0xFF) << 8) | (int(c.imag) & 0xFF) for c in dm["cells"]]
             dm_words += [header] + cells
+    if "boost" in run:
+        values = [word >> shift & 0xFF for word in dm_words for shift in (0, 8)]
+        assert 0x7F in values and 0x81 in values, "no checked dm_ cell saturates"
     for index, key in enumerate(("absent", "absent2")):
         if key in run:
             low, high = run[key]
@@ -234,7 +262,8 @@ def write_run(run):
         cfg[CFG["class1"]] = counts[2] | (counts[3] << 16)
         cfg[CFG["class2"]] = counts[4] | (counts[5] << 16)
         cfg[CFG["ac_bits"]] = records[s - 1]["ac_bits"]
-    final = records[-1]
+    # the phase search has nothing to sum without coherent carriers, and never locks
+    sp_locked = int(any(record["counts"][1] > 0 for record in records))
     if "tmcc_symbol" in run:
         s = run["tmcc_symbol"]
         before = records[s - 1]
@@ -246,22 +275,30 @@ def write_run(run):
             next_valid = int(info["following"].layers[0][0] != UNUSED)
             cfg[CFG["tmcc_state"]] = info["countdown"] | (next_valid << 8)
         cfg[CFG["frame_symbol"]] = records[s]["frame_symbol"]
-        cfg[CFG["status_mask"]] = 0x0000FF71
-        cfg[CFG["status"]] = (int(before["locked"]) | (records[s]["frame_symbol"] << 8)
+        cfg[CFG["status_mask"]] = 0x0000FF73
+        cfg[CFG["status"]] = (int(before["locked"]) | (sp_locked << 1) | (records[s]["frame_symbol"] << 8)
                               | sum(int(flag) << (4 + index)
                                     for index, flag in enumerate(records[s]["dqpsk"])))
         cfg[CFG["param_in_use"]] = records[s]["params"].word()
     else:
         s = run["symbols"] - 1
         cfg[CFG["tmcc_symbol"]] = 0
-        cfg[CFG["status_mask"]] = 0x00000070
-        cfg[CFG["status"]] = sum(int(flag) << (4 + index)
+        cfg[CFG["status_mask"]] = 0x00000072
+        cfg[CFG["status"]] = (sp_locked << 1) | sum(int(flag) << (4 + index)
                                  for index, flag in enumerate(records[s]["dqpsk"]))
         cfg[CFG["param_in_use"]] = records[s]["params"].word()
     cfg[CFG["irq"]], cfg[CFG["irq_mask"]] = run.get("irq", (0, 0))
     if "hold_symbol" in run:
         cfg[CFG["hold_symbol"]] = run["hold_symbol"]
         assert records[run["hold_symbol"]]["hold"]
+    for name, event in (("unlock_symbol", "lock_change"), ("map_error_symbol", "map_error")):
+        if name in run:
+            s = run[name]
+            cfg[CFG[name]] = s
+            if event == "lock_change":
+                assert not records[s - 1]["locked"] and records[s - 2]["locked"], (run["name"], s)
+            else:
+                assert records[s - 1]["map_error"] and not any(r["map_error"] for r in records[:s - 2])
     if "switch" in run:
         s = run["switch"]
         cfg[CFG["switch_symbol"]] = s
@@ -286,6 +323,7 @@ def write_run(run):
             continue
         data = [epoch.data_word(phase, k) for phase in range(run["period"]) for k in range(nc)]
         write_hex(os.path.join(folder, "data%s.hex" % suffix), data, 7)
+    write_hex(os.path.join(folder, "pilot.hex"), [pack(value) for value in transmitter.pilot], 7)
     write_hex(os.path.join(folder, "tmcc.hex"), result["tmcc"], 3)
     write_hex(os.path.join(folder, "table0.hex"), result["images"][0][0], 4)
     write_hex(os.path.join(folder, "table1.hex"), result["images"][-1][0], 4)
@@ -304,16 +342,22 @@ def runs():
     yield dict(name="workload", mode=1, symbols=14, period=8, gain=gain, seed=1,
                tx=mode1_coherent, forced=mode1_coherent, lists=[mode1_coherent],
                segment=5, changes={10: 2}, frames=[], figure=(2, 8), window=(5, 3),
-               dm=(5, 9), unchecked=[(13, 14)], class_symbol=9, overrun_symbol=12,
-               skip_symbol=13)
+               dm=(5, 9), class_symbol=9, overrun_symbol=12,
+               skip_symbol=13, boost=[(5, 1, j, 3.0) for j in range(10, 14)])
 
     mode2 = layers((QPSK, 0, 1), (DQPSK, 0, 2), (QAM16, 0, 10), partial=True)
     edge = list(range(0, 24)) + list(range(2809 - 24, 2809))
     for position in (4, 5, 7, 8):
         edge += list(range(position * 216 - 12, position * 216 + 12))
+    # a two-path channel and a written set with a distinct weight on every tap, so that a
+    # tap taking another's column or coefficient shows in the cells
+    written = [[-10, 24, -30, 24, 170, 95, -30, 20, 30, -37],
+               [12, -22, 26, -20, 95, 170, 20, -28, 34, -31]]
     yield dict(name="edges", mode=2, symbols=8, period=8, gain=gain, seed=2,
                tx=mode2, forced=mode2, lists=[mode2], segment=1, frames=[],
-               window=(5, 2), carriers=sorted(set(edge)), dm=(4, 4), class_symbol=3)
+               window=(5, 2), carriers=sorted(set(edge)), dm=(4, 4), class_symbol=3,
+               channel=(0.35, 40), coefficients=written, tmcc_shift=EDGES_TMCC_SHIFT,
+               ac_position=EDGES_AC_POSITION)
 
     mode3 = layers((DQPSK, 0, 13))
     yield dict(name="mode3_differential", mode=3, symbols=22, period=4, gain=gain, seed=3,
@@ -322,13 +366,13 @@ def runs():
                dm=(1, 3), class_symbol=3, tmcc_symbol=21, irq=(0x02, 0x5E))
 
     interleaved = layers((QAM16, 1, 1), partial=True)
-    yield dict(name="interleave", mode=1, symbols=411, period=68, gain=gain, seed=4,
-               tx=interleaved, forced=interleaved, lists=[interleaved], sparse=(0, 411) + region,
+    yield dict(name="interleave", mode=1, symbols=427, period=68, gain=gain, seed=4,
+               tx=interleaved, forced=interleaved, lists=[interleaved], sparse=(0, 427) + region,
                segment=1, changes={9: 0, 394: 1},
-               frames=[(interleaved, interleaved, 15), (interleaved, interleaved, 15, (25,))],
+               frames=[(interleaved, interleaved, 15), (interleaved, interleaved, 15, (8, 25))],
                window=(380, 4), carriers=list(range(*region)),
-               dm=(389, 5), absent=(0, 389), absent2=(394, 411), tmcc_symbol=410,
-               irq=(0x06, 0x5E))
+               dm=(389, 5), absent=(0, 389), absent2=(394, 427), tmcc_symbol=410,
+               irq=(0x06, 0x5E), unlock_symbol=426)
 
     switched = layers((QPSK, 0, 1), (DQPSK, 0, 1), (QAM64, 0, 11), partial=True)
     second = layers((QPSK, 0, 1), (DQPSK, 0, 1), (QAM16, 0, 11), partial=True)
@@ -342,7 +386,8 @@ def runs():
 
     resets = layers((QPSK, 0, 1), partial=True)
     yield dict(name="resets", mode=1, symbols=34, period=8, gain=gain, seed=6,
-               tx=resets, forced=resets, lists=[resets], segment=0, frames=[],
+               tx=resets, forced=resets, lists=[resets, resets], drop=(727,), map_error_symbol=25,
+               segment=0, frames=[],
                sparse=(0, 34) + region, reset_symbol=23, window=(6, 2),
                carriers=list(range(*region)), dm=(5, 29), unchecked=[(17, 28)])
 
