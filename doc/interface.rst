@@ -128,7 +128,7 @@ The front end delivers the bins of each symbol in ascending carrier index from 0
 Cell output
 -----------
 
-For each symbol, the block sends the Nd data cells (96, 192 or 384 in modes 1, 2 and 3) of the selected segment in ascending data carrier order, one cell per ``dm_valid`` pulse, at most one every 11 cycles. ``dm_first`` marks data carrier 0. The cells of one symbol are sent while the next symbol arrives. ``dm_valid`` stays low while the time deinterleaver restarts (see the specification, Time deinterleaver). The demapper takes the modulation from ``dm_mod``, which changes only on a cell with ``dm_first``.
+After reset every dm_ output is 0. For each symbol, the block sends the Nd data cells (96, 192 or 384 in modes 1, 2 and 3) of the selected segment in ascending data carrier order, one cell per ``dm_valid`` pulse, at most one every 11 cycles. ``dm_first`` marks data carrier 0. The cells of one symbol are sent while the next symbol arrives. ``dm_valid`` stays low while the time deinterleaver restarts (see the specification, Time deinterleaver). The demapper takes the modulation from ``dm_mod``, which changes only on a cell with ``dm_first``.
 
 AXI4-Lite slave
 ---------------

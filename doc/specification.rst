@@ -85,7 +85,7 @@ Classes
 
 Each carrier is one of six classes: data, scattered pilot (SP), continual pilot (CP), TMCC, AC1 and AC2. The special-carrier list gives CP, TMCC, AC1 and AC2 carriers. A carrier that is not on the list is a scattered pilot if its segment is coherent and its index k satisfies k mod 12 = 3 (s mod 4), where s is the symbol number counted from the frame start. Every other carrier is data. A carrier on the list keeps the list's class even in a coherent segment.
 
-Until the frame is locked, s mod 4 comes from the scattered-pilot phase search. In every symbol the tracker sums the amplitude estimate max(|I|, |Q|) + min(|I|, |Q|)/2 over the carriers with k mod 3 = 0 of coherent segments, in four sums by (k mod 12)/3. The plain |I| + |Q| would let QPSK cells near 45 degrees outweigh the pilots. The phase with the largest sum is the SP phase of that symbol, and the next symbol's phase is one more, modulo 4. The search is locked (``STATUS.SP_LOCKED``) after two consecutive symbols agree with the prediction, and unlocked after two that disagree. A tie goes to the lowest phase. The search runs on while the frame is locked. Once the frame is locked, s mod 4 is the frame symbol number modulo 4.
+Until the frame is locked, s mod 4 comes from the scattered-pilot phase search. In every symbol the tracker sums the amplitude estimate max(|I|, |Q|) + min(|I|, |Q|)/2 over the carriers with k mod 3 = 0 of coherent segments, in four sums by (k mod 12)/3. The plain |I| + |Q| would let QPSK cells near 45 degrees outweigh the pilots. The phase with the largest sum is the SP phase of that symbol, and the next symbol's phase is one more, modulo 4. The search is locked (``STATUS.SP_LOCKED``) after two consecutive symbols agree with the prediction, and unlocked after two that disagree. A tie goes to the lowest phase, so with every segment differential the four sums are equal and the search stays unlocked. The search runs on while the frame is locked. Once the frame is locked, s mod 4 is the frame symbol number modulo 4.
 
 PRBS
 ~~~~
@@ -107,7 +107,7 @@ Layer A holds segment numbers 0 to nA-1, layer B the next nB numbers and layer C
 Deinterleaver address
 ~~~~~~~~~~~~~~~~~~~~~
 
-The data cells of a segment are counted in carrier order from 0, giving the data index r. A segment that yields more than Nd data cells in a symbol sets ``MAP_ERROR``, and its extra cells are left unmapped. Data cell r of the segment with number n, which has rank g in a group of n_g segments, came from the transmitter as follows:
+The data cells of a segment are counted in carrier order from 0, giving the data index r. A segment that yields more than Nd data cells in a symbol sets ``MAP_ERROR``, and its extra cells are left unmapped, so they enter neither the MER sums nor the deinterleaver. Data cell r of the segment with number n, which has rank g in a group of n_g segments, came from the transmitter as follows:
 
 1. a = T(r), the randomization table entry r.
 2. b = (a + n) mod Nd, which undoes the intra-segment rotation.
@@ -164,7 +164,7 @@ MER unit
 
 The MER unit slices each equalized data cell of a QPSK, 16QAM or 64QAM layer to the nearest point of the layer's constellation (QPSK (+-1 +-j)/sqrt(2), 16QAM levels +-1 and +-3 over sqrt(10), 64QAM levels +-1 to +-7 over sqrt(42)), and adds the error power |z - ideal|^2 to the sum of the cell's carrier and to its layer's error sum, the ideal point's power |ideal|^2 to the layer's reference sum, and 1 to the layer's cell count. Powers are in units of 2^-16, and each cell's error power is rounded to that unit. Cells of a DQPSK layer are not accumulated, and the layer's bit in ``STATUS`` is set. MER in dB is 10 log10(reference / error) for a layer, and 10 log10(cells / error) for a carrier, with the carrier's cell count taken from the window length.
 
-A window starts with ``MER_CONTROL.START``. The unit first clears the per-carrier sums and the layer registers, which takes about 2,100 cycles, then accumulates from the next symbol start for ``MER_WINDOW`` symbols, and sets ``MER_DONE``. A symbol start here is the symbol's first cell reaching the MER unit, about 20 slots after its first bin, so a window started in symbol s covers symbol s+1 only if the clear ends before that. Symbols under hold are not counted. The per-carrier sums saturate at 2^32-1. The sum of carrier k is in word (k / 2) mod 2048 of memory k / 4096, the low 32 bits for even k.
+A window starts with ``MER_CONTROL.START``, and ``STATUS.MER_BUSY`` is high from then until ``MER_DONE``. The unit first clears the per-carrier sums and the layer registers, which takes 2,048 cycles plus one for each firmware read of a sum in that time, and cells that reach the unit during the clear are not accumulated. It then accumulates from the next symbol start for ``MER_WINDOW`` symbols, and sets ``MER_DONE``. A symbol start here is the symbol's first cell reaching the MER unit, about 20 slots after its first bin, so a window started in symbol s covers symbol s+1 only if the clear ends before that. Symbols under hold are not counted. The per-carrier sums saturate at 2^32-1. The sum of carrier k is in word (k / 2) mod 2048 of memory k / 4096, the low 32 bits for even k.
 
 Frequency deinterleaver
 -----------------------
