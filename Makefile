@@ -86,7 +86,7 @@ test: signoff-function ci signoff-early
 
 signoff-function:
 	signoff lock
-	signoff run signoff/busselton_mer.toml --only lock,design,bench
+	signoff run signoff/busselton_mer.toml --only lock,design,bench,mutants
 
 signoff-early: $(BUILD_DIR)/7_legal.odb
 	signoff run signoff/busselton_mer.toml --early $(BUILD_DIR)/7_legal.odb
