@@ -16,42 +16,42 @@ The plan was reviewed against the statement of work before design work started, 
      - Mode 3, selected segment in a 64QAM layer announced at I = 2. The time deinterleaver delayed every carrier by 4 (95 - m), so the total delay ran from 190 to 380 symbols and each output symbol mixed cells of 96 transmitted symbols.
      - high
      - Delay I (95 - m) with I from the parameters in use. Regions still hold the greatest depth. I = 0 bypasses the memory. A restart keeps dm_valid low until the lines refill.
-     - Bench runs at I = 4 in mode 1 (the shortest nonzero delay) and at I = 0, checked cell by cell against the model.
+     - Bench run interleave (mode 1, I = 4, the shortest nonzero delay) and runs workload and resets at I = 0, checked cell by cell against the model. Passes.
    * - R2
      - Shift mode with rst_n = 1. Both reset synchronizer flops sit in a chain, and a 0 shifted into the second stage clears about 6,300 flops mid-shift.
      - high
      - In scan mode each reset_sync passes its raw pin through. The shift mode holds rst_n and s_axi_aresetn at 1 by case analysis. The reset crossing entry is limited to the functional mode.
-     - Chain flush simulation through every chain, including the synchronizer positions (with scan stitching).
+     - scripts/check_scan_shift.py, which shifts zeros and ones through every chain, across the synchronizer positions. Runs once the chains are stitched.
    * - R3
      - Mode 3 with all 13 segments differential needs 626 list entries against 512, and 364 previous-cell places against 256.
      - high
      - List from word 384 with 640 entries. Previous cells stored as 4-bit I and Q, two to a word, 512 places. AC2 classified and not demodulated. MAP_ERROR flags a segment with too many data cells.
-     - Bench run with all 13 segments differential, checking class counts, TMCC decoding and dm_ output.
+     - Bench run mode3_differential: mode 3 with all 13 segments differential and the 626-entry list, checking class counts, TMCC decoding and dm_ output. Passes.
    * - R4
      - Mode 1, flat channel. Column 468 (carrier Nc-1) was never written, so carriers 1402 and 1403 interpolated from zero, and taps reached columns that do not exist.
      - high
      - The pilot unit updates the Nc-1 column and each differential segment's carrier-0 column from continual pilots. Taps outside the valid columns take the nearest valid column. The equalizer releases the last cells after carrier Nc-1.
-     - Bench run on a flat channel checking per-carrier MER at carriers 1, 2, Nc-3, Nc-2 and beside a differential segment.
+     - Bench run edges: per-carrier sums at both band edges and on each side of both differential segments of a mode 2 signal, against the model. Passes.
    * - R5
      - A sum read waits in the clk domain, s_axi_aresetn pulses, and the first new read receives the old answer.
      - medium
      - The AXI reset also clears the clk-side request, posted data and answer by a synchronous clear. A queued access is dropped.
-     - Bench run with an AXI reset while a sum read waits, then a read in the first cycle after release.
+     - Bench run resets: an AXI reset while a sum read waits, then a read in the first cycle after release. Passes.
    * - R6
      - The 2048x64 inputs need 0.82 to 1.06 ns of hold at the slow corner, and a pin-edge flop launches at about 0.36 ns, so hold fails by about 0.76 ns.
      - high
      - Each SRAM clock pin arrives about 0.8 ns before its bank's registers, which covers input hold and leaves read slack of about 1.8 ns.
-     - Routed run, hold and setup at the SRAM pins at both corners and the skew script's SRAM window (clock tree stage).
+     - scripts/check_clocks.py on the clock tree (SRAM window at the slow and fast corners), and hold and setup at the SRAM pins in the routed run.
    * - R7
      - clk's tree is about 3 ns deep and s_axi_aclk's about 0.5 ns, so every crossing bit from s_axi_aclk to clk misses hold by about 2.4 ns.
      - medium
      - s_axi_aclk's tree is built to clk's latency, its registers within 0.3 ns of clk's mean arrival, by a delay at its root.
-     - Routed run, crossing hold at slow and fast, and the skew script's clk to s_axi_aclk figure (clock tree stage).
+     - scripts/check_clocks.py (s_axi_aclk mean arrival against clk's at both corners), and crossing hold in the routed run.
    * - R8
      - An 8-tap interpolator with full multipliers for every tap would take 1.4 to 1.9 times its estimate.
      - medium
      - INTERP_TAPS/2 multiplier pairs, each serving two taps per slot, with 10-bit coefficients. INTERP_TAPS is set after the first synthesis.
-     - Cell count per unit at the first synthesis, in runs/.
+     - runs/first_synthesis.rst: cells per unit, and INTERP_TAPS = 10 chosen for 31,837 cells.
 
 .. list-table:: Second round
    :header-rows: 1
@@ -66,24 +66,24 @@ The plan was reviewed against the statement of work before design work started, 
      - Mode 3, layer A QPSK on segments 0 to 3 and layer B 64QAM on segments 4 to 12, all coherent. Inter-segment interleaving spreads both layers over every segment, so taking the layer from the segment position slices about a third of the cells with the wrong constellation.
      - high
      - The tracker maps every data cell back to its original segment through the randomization table, the rotation and the inter-segment interleaver, and the MER unit slices by that segment's layer. The frequency deinterleaver writes with the same address.
-     - Bench run with the two-layer arrangement, checking each layer's MER on a clean signal.
+     - Bench run workload: layer A QPSK on segments 0 to 3 and layer B 64QAM on 4 to 12, both layers' MER and all per-carrier sums against the model. Passes.
    * - S2
      - The block is timed with clk and s_axi_aclk arriving together. A pin skew of 0.25 ns from the divider outside breaks hold on answers from clk to s_axi_aclk.
      - medium
      - The constraints add 0.5 ns of uncertainty between the two clocks in both directions, for setup and hold, and the integration notes state that the block tolerates 0.5 ns of skew between the pins either way.
-     - Timing of the crossing paths at both corners (placement and routed runs).
+     - constraints/func.sdc carries the skew as inter-clock uncertainty. Crossing paths meet setup and hold at placement (runs/place_base_01.rst). Routed hold at both corners is still to come.
    * - S3
      - An asynchronous reset of one domain clears a waiting request bit by bit, so the other domain can see a partly cleared address or a metastable request.
      - medium
      - Address and data wait in registers without reset. Request and answer flags pass through two-flop synchronizers in the receiving domain, so an access happens whole or not at all.
-     - Bench runs with each reset alone during transfers. The bit-level race itself is not simulated.
+     - Bench run resets, with each reset alone during transfers. The bit-level race itself is not simulated.
    * - S4
      - A new selected segment with unchanged parameters. The delay lines still hold the old segment, so the demapper receives a mixture of both segments with dm_valid high for up to 380 symbols.
      - medium
      - A new selection is taken at a symbol start and restarts the time deinterleaver, with dm_valid low until the lines refill.
-     - Bench run that changes the selected segment at I = 0 and at I > 0.
+     - Bench runs workload (a change at I = 0, new segment in the next symbol) and interleave (changes at I = 4, no dm_valid until the lines refill). Pass.
    * - S5
      - A layer changes from QPSK to DQPSK at a switching frame, and the special-carrier list in the table store no longer matches the segment types. Cells land in wrong places and leave with dm_valid high.
      - medium
      - A parameter change that changes any segment's type clears LIST_READY and holds the block. MER accumulation stops and the time deinterleaver stays in restart until firmware loads the new list and sets LIST_READY.
-     - Bench run with a forced parameter switch that changes a segment's type.
+     - Bench run tmcc: a switch at a frame start that makes a segment differential, with HOLD, LIST_STALE and no output until LIST_READY. Passes.
