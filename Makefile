@@ -20,12 +20,15 @@ define openroad_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
 endef
 
-.PHONY: synth floorplan place ci check-floorplan clean-flow
+.PHONY: synth floorplan place cts route gds ci check-floorplan clean-flow
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/6_grid.odb
 place: $(BUILD_DIR)/reports/timing_place.txt
 ci: $(BUILD_DIR)/reports/checks_global_place.txt check-floorplan
+cts: $(BUILD_DIR)/12_shift.odb
+route: $(BUILD_DIR)/final.odb $(BUILD_DIR)/reports/layout_final.png
+gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/1_synth.v: design.json $(RTL) flow/synth.tcl
 	@mkdir -p $(LOGS)
@@ -48,7 +51,7 @@ $(BUILD_DIR)/5_pins.odb: $(BUILD_DIR)/4_macros.odb flow/pins.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/6_grid.odb: $(BUILD_DIR)/5_pins.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(call openroad_stage,pdn,6_grid)
 
-$(BUILD_DIR)/7_global_place.odb: $(BUILD_DIR)/6_grid.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/7_global_place.odb: $(BUILD_DIR)/6_grid.odb flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 	$(call openroad_stage,global_place,7_global_place)
 
 $(BUILD_DIR)/8_repair.odb: $(BUILD_DIR)/7_global_place.odb flow/repair.tcl $(FLOW_COMMON)
@@ -60,6 +63,32 @@ $(BUILD_DIR)/9_place.odb: $(BUILD_DIR)/8_repair.odb flow/detail_place.tcl $(FLOW
 $(BUILD_DIR)/reports/timing_place.txt: $(BUILD_DIR)/9_place.odb flow/report.tcl flow/picture.py $(FLOW_COMMON)
 	$(call openroad_stage,report,9_report)
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/9_place.def $(BUILD_DIR)/reports/layout_place.png
+
+# clock trees, then timing repair at both corners, functional first and the chains' hold after
+$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/9_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,cts,10_cts)
+
+$(BUILD_DIR)/11_timing.odb: $(BUILD_DIR)/10_cts.odb flow/cts_repair.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,cts_repair,11_timing)
+
+$(BUILD_DIR)/12_shift.odb: $(BUILD_DIR)/11_timing.odb flow/shift_hold.tcl constraints/shift.sdc $(FLOW_COMMON)
+	$(call openroad_stage,shift_hold,12_shift)
+
+# routing, fill and the final views
+$(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/12_shift.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(call openroad_stage,global_route,13_global_route)
+
+$(BUILD_DIR)/14_route.odb: $(BUILD_DIR)/13_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call openroad_stage,detail_route,14_route)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/14_route.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,final,15_final)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@ > $(LOGS)/16_gds.log 2>&1 || { tail -20 $(LOGS)/16_gds.log; exit 1; }
+
+$(BUILD_DIR)/reports/layout_final.png: $(BUILD_DIR)/final.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.def $@
 
 # the gate that CI applies after global placement, on a legalized copy: both modes, and no SDC warning
 $(BUILD_DIR)/7_legal.odb: $(BUILD_DIR)/7_global_place.odb flow/legalize.tcl $(FLOW_COMMON)
@@ -90,3 +119,26 @@ signoff-function:
 
 signoff-early: $(BUILD_DIR)/7_legal.odb
 	signoff run signoff/busselton_mer.toml --early $(BUILD_DIR)/7_legal.odb
+
+# every stage again from a clean build folder, then the full sign-off run, which takes hours
+.PHONY: signoff
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) route gds
+	signoff run signoff/busselton_mer.toml
+
+# own checks beside sign-off: unknowns after reset, the scan chains in shift, and the clock tree's windows
+OWN_CHECKS ?= build/own_checks
+SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+CLOCK_STAGE ?= 10_cts
+.PHONY: check-four-state check-scan-shift check-clocks
+
+check-four-state: $(BUILD_DIR)/1_synth.v
+	python3 -B scripts/check_four_state.py --netlist $< --build $(OWN_CHECKS)/four_state
+
+check-scan-shift: $(SCAN_NETLIST)
+	python3 -B scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(BUILD_DIR)/reports/scan_chains.txt \
+	  --build $(OWN_CHECKS)/scan_shift
+
+check-clocks: $(BUILD_DIR)/$(CLOCK_STAGE).odb
+	python3 -B scripts/check_clocks.py --database $< --threads 4 --build $(OWN_CHECKS)/clocks

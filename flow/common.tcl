@@ -28,8 +28,54 @@ proc read_stage {name} {
   read_sdc $build/$name.sdc
 }
 
+# from the tree on: slow and fast together, wires estimated on the placement or the global routes,
+# and the mode's own constraints read again so that port budgets follow the tree
+proc read_both_corners {} {
+  global kit macro_sizes
+  define_corners slow fast
+  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach size $macro_sizes {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+  }
+}
+
+proc read_built_stage {name {mode func} {wires placement}} {
+  global build platform
+  read_db $build/$name.odb
+  read_both_corners
+  source $platform/setRC.tcl
+  set_routing_layers -signal Metal2-Metal5
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  estimate_parasitics -$wires
+}
+
 proc write_stage {name} {
   global build
   write_db $build/$name.odb
   write_sdc -no_timestamp $build/$name.sdc
+}
+
+# figures after a stage, printed and kept in reports/figures.txt
+proc report_figures {stage {extra ""}} {
+  global build
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set line [format "%-12s setup wns %7.3f tns %9.3f (slow)  hold wns %7.3f (slow) %7.3f (fast) tns %8.3f (fast)  cell area %.0f um2" $stage \
+    [expr {1e9 * [sta::worst_slack_scene slow max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
+    [expr {1e9 * [sta::worst_slack_scene slow min]}] [expr {1e9 * [sta::worst_slack_scene fast min]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]}] $area]
+  if {$extra ne ""} { append line "  $extra" }
+  puts $line
+  set file [open $build/reports/figures.txt a]
+  puts $file $line
+  close $file
 }

@@ -16,15 +16,12 @@ set_dft_config -max_chains 8 -clock_mixing no_mix
 scan_replace
 report_dft_config
 
-# until the chains are stitched, each flop's scan input takes its own output and its enable the scan_en
-# port, so that no pin floats and every one is timed
+# scan enable on every flop; the scan inputs stay open until the chains are stitched after global placement
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 foreach inst [$block getInsts] {
-  set shift_input [$inst findITerm SCD]
-  if {$shift_input eq "NULL" || [$shift_input getNet] ne "NULL"} continue
-  $shift_input connect [[$inst findITerm Q] getNet]
-  [$inst findITerm SCE] connect $scan_enable
+  set enable [$inst findITerm SCE]
+  if {$enable ne "NULL" && [$enable getNet] eq "NULL"} { $enable connect $scan_enable }
 }
 
 write_stage 2_scan

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/busselton_mer/synth.v"
+synth = "build/busselton_mer/1_synth.v"
 odb = "build/busselton_mer/final.odb"
 gds = "build/busselton_mer/final.gds"
 
