@@ -33,3 +33,21 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - not routed
      - not routed
      - 736,588 after scan replacement, 51% of the core after repair
+   * - place_base_02
+     - f96cff4
+     - detailed placement, chains stitched
+     - +0.094
+     - 0.000
+     - not judged
+     - not routed
+     - not routed
+     - 
+   * - cts_base_01
+     - f96cff4
+     - clock tree (failed)
+     - -3.048
+     - -132.8
+     - -1.955 slow, -1.516 fast
+     - not routed
+     - not routed
+     - 920,160
