@@ -6,7 +6,7 @@ The block is verified by one self-checking testbench, ``tb_busselton_mer`` in ``
 Model and test data
 -------------------
 
-``model/busselton_mer_model.py`` holds a transmitter and a receiver. The transmitter maps random QPSK, 16QAM, 64QAM or DQPSK cells per layer, delays data carrier j of each segment by I m(j) symbols, interleaves across the segments of each group, rotates and randomizes as the exact inverse of the deinterleaver address in the specification, and adds scattered and continual pilots from the PRBS, TMCC and AC carriers as DBPSK, a complex channel gain and Gaussian noise on the data cells. The channel is flat except in the edges run, which has a second path of 0.35 at a delay of 40 samples, so that neighbouring pilot columns differ by about 5% and each interpolation tap has its own effect on the cells. The receiver follows the specification: classification and counts, pilot columns with smoothing, nearest-valid interpolation over INTERP_TAPS = 10 taps with the reset or the written coefficients, equalization, TMCC demodulation from 4-bit previous cells, majority vote, frame sync, parity and information fields, parameters in use with switching and hold, MER per layer and per carrier, and the frequency and time deinterleavers with restart.
+``model/busselton_mer_model.py`` holds a transmitter and a receiver. The transmitter maps random QPSK, 16QAM, 64QAM or DQPSK cells per layer, delays data carrier j of each segment by I m(j) symbols, interleaves across the segments of each group, rotates and randomizes as the exact inverse of the deinterleaver address in the specification, and adds scattered and continual pilots from the PRBS, TMCC and AC carriers as DBPSK, a complex channel gain and Gaussian noise on the data cells. The channel is flat except in the edges and mode3_differential runs, which have a second path of 0.35 at a delay of 40 samples, so that neighbouring pilot columns differ by about 5% and each interpolation tap has its own effect on the cells. In those two runs the symbols whose number modulo 8 is 1, 3, 4 or 6 are also sent at 7/8 of the amplitude (each part multiplied by 7 and shifted right by 3), so that every column differs from its value one symbol and four symbols before, and an estimate taken before or after its time shows in the cells. The receiver follows the specification: classification and counts, pilot columns with smoothing, nearest-valid interpolation over INTERP_TAPS = 10 taps with the reset or the written coefficients and with each column as it stands when the cell's window is complete, equalization, TMCC demodulation from 4-bit previous cells, majority vote, frame sync, parity and information fields, parameters in use with switching and hold, MER per layer and per carrier, and the frequency and time deinterleavers with restart.
 
 ``python3 model/generate_cases.py`` rewrites ``tests/cases/`` from fixed seeds, one folder per run, in about 3 s. ``python3 model/self_test.py`` checks the model itself: the address map is a permutation of every group, deinterleaving returns the transmitted cells, the total delay is 95 I, and TMCC frames pass the parity check and fail it with any bit flipped.
 
@@ -16,7 +16,7 @@ Model and test data
    * - File
      - Contents
    * - cfg.hex
-     - Mode, schedule (symbols of segment changes, window starts, list reload), register settings and expected register values
+     - Mode, schedule (symbols of segment changes, window starts, list reload, skipped carriers, faded symbols), register settings and expected register values
    * - carriers.hex, carriers1.hex
      - Class, coherent flag and PRBS bit of every carrier, before and after a change of the transmitted parameters
    * - data.hex, data1.hex
@@ -28,7 +28,7 @@ Model and test data
    * - table0.hex, table1.hex
      - Table store images (randomization table and special-carrier list) for the first load and the reload
    * - dm.hex
-     - Expected dm_ cells, dm_mod and dm_frame of each checked output symbol
+     - Expected dm_ cells, dm_mod and dm_frame of each checked output symbol, with (-128, -128) for a cell that is not judged
    * - carrier.hex
      - Bounds of the per-carrier error sums of the first window
 
@@ -68,11 +68,11 @@ Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns
      - ``FIGURE bin_interval_cycles`` from ``BIN_COUNT`` over symbols 2 to 8. A window started at symbol 3 and started again in symbol 4, after it has taken part of symbol 4, so only the second window may show in MER of both layers and in all 1,405 per-carrier sums, which are read while the datapath runs. ``STATUS.MER_BUSY`` after each ``START`` and after ``MER_DONE``. dm_ cells of symbols 5 to 12, including dm_i and dm_q saturated at 127 and -127. Change of segment 5 to 2 with the new segment's cells in the very next symbol. CLASS_COUNT and AC_BITS. 48 table store words read back during traffic. Write and read of one register in the same cycle. IRQ_STATUS W1C and irq. Byte strobes, read-only and empty addresses, reset values and the COEFFICIENT reset pair. Overrun (bin dropped, BIN_COUNT exact). Sequence error (INPUT_ERROR) in symbol 13, which skips the scattered pilot at carrier 600 and whose dm_ cells are checked after the jump.
      - S1, S4 at I = 0. Throughput figure and power activity. Firmware accesses meeting the datapath. START during a running window.
    * - edges
-     - Mode 2, 8 full symbols, partial reception with segment 0 QPSK, layer B DQPSK on segments 1 and 2, layer C 16QAM on 10 segments. Two-path channel. Written coefficients with a distinct value on each of the ten taps. ``TMCC_SHIFT`` 10, ``AC_SEGMENT`` 6.
-     - Per-carrier sums at carriers 0 to 23, Nc-24 to Nc-1 and 12 carriers each side of both differential segments. MER of layers A and C, none in layer B. STATUS DQPSK bit. dm_ cells of the differential segment 1. CLASS_COUNT. COEFFICIENT read back. AC_BITS of position 6, which differ from those at ``TMCC_SHIFT`` 8 in three bits because previous cells quantize to zero.
+     - Mode 2, 8 full symbols, partial reception with segment 0 QPSK, layer B DQPSK on segments 1 and 2, layer C 16QAM on 10 segments. Two-path channel and faded symbols. Written coefficients with a distinct value on each of the ten taps. ``TMCC_SHIFT`` 10, ``AC_SEGMENT`` 6. Carriers skipped in symbols 5 and 6: runs of 17, 30 and 11 carriers of layer C below jump targets 1855, 2067 and 2561 (one of each residue modulo 3), so that no column of the target's window arrived before it, and four single AC2 carriers of the differential segments, whose targets put tap 8 in the lower and the upper half of each.
+     - Per-carrier sums at carriers 0 to 23, Nc-24 to Nc-1, 12 carriers each side of both differential segments and 24 carriers after each jump. MER of layers A and C, none in layer B. STATUS DQPSK bit. dm_ cells of the differential segment 1. CLASS_COUNT. COEFFICIENT read back. AC_BITS of position 6, which differ from those at ``TMCC_SHIFT`` 8 in three bits because previous cells quantize to zero.
      - R4 with taps reaching four columns past the valid range. Mode 2. Partial-reception group. Written coefficients and a channel that is not flat.
    * - mode3_differential
-     - Mode 3, all 13 segments DQPSK, 4 full symbols then 18 sparse symbols of position 0, one TMCC symbol with a 10 to 10 tie and one with 9 of 20 carriers inverted
+     - Mode 3, all 13 segments DQPSK, 4 full symbols then 18 sparse symbols of position 0, one TMCC symbol with a 10 to 10 tie and one with 9 of 20 carriers inverted. Two-path channel, faded symbols and the edges run's coefficients, so that every cell depends on which carrier-0 column each tap takes. The AC2 carrier 4190 is skipped in symbol 3, a jump just below the selected segment.
      - CLASS_COUNT with the 626-entry list (4,992 data, 14 CP, 260 TMCC, 104 AC1, 247 AC2). AC_BITS of position 12, which use the highest of the 364 previous-cell places. dm_ cells of symbols 1 to 3. Frame sync through a tie (counted as 0) and a minority, FRAME_LOCKED, FRAME_SYMBOL, LOCK_CHANGE. STATUS.SP_LOCKED low, because no coherent carrier is sent.
      - R3. Mode 3. TMCC majority.
    * - interleave
@@ -84,8 +84,8 @@ Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns
      - Switch at the start of frame 1 by the countdown: PARAM_IN_USE, PARAM_SWITCH, LIST_STALE, LIST_READY cleared, STATUS.HOLD for two symbols, no dm_valid for the held symbols. List reloaded in a gap between symbols, then dm_ cells of every output symbol to the end (I = 0). A window started before the hold counts only the symbols after it. Switch at frame 2 because the current information differs, dm_frame on frame symbol 0. Smoothing shift 2.
      - S5. Parameters following TMCC. Restart with I = 0.
    * - resets
-     - Mode 1, 34 sparse symbols, partial-reception segment 0 in QPSK. After rst_n the firmware loads a list without the AC1 entry at carrier 727.
-     - s_axi_aresetn alone for 100 cycles while a window runs: AXI outputs and irq low, datapath and window go on, CONTROL kept, first read after release served. 11 s_axi_aresetn pulses 0 to 10 cycles after a per-carrier sum read was accepted, each followed by a read of ID in the first cycle after release and a second sum read. rst_n alone with a write in progress (SLVERR, table word not written) and with a read in progress (SLVERR, data 0), no address or data accepted during rst_n, first read after release served, registers at reset values, dm_mod back at its value after the first reset. Firmware restart in mid-symbol. MAP_ERROR clear with the full list and set once segment 0 yields 97 data cells. dm_ cells after the restart with the shifted data index.
+     - Mode 1, 34 sparse symbols, partial-reception segment 0 in QPSK. Symbols 8 and 9 start at carriers 651 and 654. After rst_n the firmware loads a list without the AC1 entry at carrier 727.
+     - s_axi_aresetn alone for 100 cycles while a window runs: AXI outputs and irq low, datapath and window go on, CONTROL kept, first read after release served. 11 s_axi_aresetn pulses 0 to 10 cycles after a per-carrier sum read was accepted, each followed by a read of ID in the first cycle after release and a second sum read. rst_n alone with a write in progress (SLVERR, table word not written) and with a read in progress (SLVERR, data 0), no address or data accepted during rst_n, first read after release served, registers at reset values, dm_mod back at its value after the first reset 1 ns after rst_n falls, before any clk edge. Firmware restart in mid-symbol. MAP_ERROR clear with the full list and set once segment 0 yields 97 data cells. dm_ cells after the restart with the shifted data index.
      - R5, S3. Each reset alone in mid-traffic, first access after each reset. MAP_ERROR.
 
 Every run compares ``STATUS.SP_LOCKED`` with the model at its last register check. Every run judges dm_valid only after rst_n has been low for two clk edges, so that a netlist that starts from random state is not judged before its reset has acted.
@@ -111,6 +111,9 @@ Tolerances
    * - Registers, counts, dm_valid, dm_mod, dm_frame
      - Exact
      -
+   * - dm_ cells that are not judged
+     - Any value, but the cell must be sent
+     - The cell was not written in its symbol, or its estimate depends on the order of carrier Nc-1's update and the cell's release (see below).
 
 Decisions on the specification
 ------------------------------
@@ -128,9 +131,31 @@ The testbench takes these readings where the specification leaves a choice.
 * After reset the unused layers are not DQPSK, so STATUS reads 0.
 * ``STATUS.MER_BUSY`` is high from ``START`` until ``MER_DONE`` is set.
 * ``STATUS.SP_LOCKED`` is high in steady state whenever coherent carriers are received, and stays low when every segment is differential, because four equal sums always give phase 0.
-* dm_mod has a reset value, which is the same after every reset.
+* dm_mod has a reset value, which is the same after every reset and is taken as soon as rst_n falls.
 * The extra data cells of a segment with ``MAP_ERROR`` are left out of the MER sums as well as the deinterleaver. No checked window contains such a segment, so this reading is not tested. ``MAP_ERROR`` is read only after a symbol that is not under hold.
 * A sparse symbol is processed like a full one apart from ``INPUT_ERROR``.
+* A cell takes every column as it stands when its window is complete. A tap that takes the next segment's carrier-0 column, above c + 5, therefore sees that column's estimate from before the current symbol. For the column of carrier Nc-1 the specification leaves the order open, so cells that take it from above c + 5 after a change of its estimate are not judged (12 of 384 cells in each checked symbol of mode3_differential).
+* A cell of the selected segment that its symbol does not write, as when a sparse symbol starts above carrier 648, is not judged, because the buffer then holds a cell of an older symbol.
+
+Mutants
+-------
+
+Mutation testing (``signoff run signoff/busselton_mer.toml --only mutants``) draws 30 mutants over all modules and 20 in control logic. The testbench catches 26 of the 30 and 14 of the 20. The survivors of the overall draw are listed below.
+
+.. list-table:: Survivors of the overall draw
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the ports do not show it
+   * - Interpolator division by three, bit 1 of a partial remainder stuck at 1
+     - Not caught, and no reason in the specification is known. Jumps to targets of every residue modulo 3 that reach each step of the division, with a channel that varies across carriers and across symbols, leave every checked cell and sum as the model predicts.
+   * - Bit 0 of the equalizer's operand stuck at 0
+     - The error is one LSB of a 14-bit operand, below the 2^-9 accuracy that the specification allows the equalized cell.
+   * - Nearest-column choice inverted for tap 8 inside a differential segment
+     - Not caught, and no reason in the specification is known. Jumps that put tap 8 in the lower and the upper half of both differential segments of the edges run, and the full symbols of mode3_differential, give the cells that the model predicts.
+   * - Second symbol buffer enabled for reads in every cycle
+     - A read changes no stored cell, and the specification defines every dm_ cell by what was written, so an extra read cannot be seen at the ports.
 
 Not covered
 -----------

@@ -448,7 +448,7 @@ class Receiver:
         valid[(nc - 1) // 3] = True
         return valid
 
-    def interpolate(self, valid, ns):
+    def interpolate(self, valid, ns, previous, received):
         nc = self.figures["nc"]
         last = (nc - 1) // 3
         substitute = np.arange(last + 1)
@@ -458,13 +458,35 @@ class Receiver:
             substitute[c] = low if (c - low) <= (high - c) else high
         k = np.arange(nc)
         c, f = k // 3, k % 3
-        h = self.columns[substitute[c]].copy()
+
+        # a cell leaves once carrier 3 (c + 5) is processed, or at carrier Nc-1 when no later
+        # carrier below Nc-1 arrives. a column above c + 5 then still holds its estimate from
+        # before this symbol, which matters only for the next segment's carrier-0 column.
+        later = np.zeros(nc + 1, dtype=bool)
+        arrived = np.ones(nc, dtype=bool) if received is None else received.copy()
+        arrived[nc - 1] = False
+        later[:nc] = np.flip(np.cumsum(np.flip(arrived))) > 0
+        complete = np.minimum(3 * (c + INTERP_TAPS // 2), nc)
+        at_end = ~later[complete]
+
+        # the specification leaves open whether a cell that leaves just before carrier Nc-1
+        # sees that carrier's new estimate, so such cells are not judged
+        self.unsure = np.zeros(nc, dtype=bool)
+
+        def estimate(cells, column):
+            source = substitute[column]
+            old = (source > c[cells] + INTERP_TAPS // 2) & ~at_end[cells]
+            changed = (source == last) & (previous[last] != self.columns[last])
+            self.unsure[cells] |= old & changed
+            return np.where(old, previous[source], self.columns[source])
+
+        h = estimate(np.arange(nc), c)
         for phase in (1, 2):
-            chosen = f == phase
-            total = np.zeros(np.sum(chosen), dtype=complex)
+            chosen = np.nonzero(f == phase)[0]
+            total = np.zeros(len(chosen), dtype=complex)
             for t in range(INTERP_TAPS):
                 column = np.clip(c[chosen] - INTERP_TAPS // 2 + 1 + t, 0, last)
-                total += self.coefficients[phase - 1, t] * self.columns[substitute[column]]
+                total += self.coefficients[phase - 1, t] * estimate(chosen, column)
             h[chosen] = total / 256.0
         return h
 
@@ -513,6 +535,7 @@ class Receiver:
         pilots[nc - 1] = kinds[nc - 1] == CP
         for carrier in differential_carrier0:
             pilots[carrier] = kinds[carrier] == CP
+        previous_columns = self.columns.copy()
         for k in np.nonzero(pilots)[0]:
             p = bins[k] * (1 - 2 * self.w[k]) * 4
             e = self.columns[k // 3]
@@ -520,7 +543,7 @@ class Receiver:
             step_im = np.floor((p.imag - e.imag) / 2 ** self.smooth_shift)
             self.columns[k // 3] = e + step_re + 1j * step_im
         valid = self.valid_columns(coherent, differential_carrier0)
-        h = self.interpolate(valid, ns) / 4.0
+        h = self.interpolate(valid, ns, previous_columns, received) / 4.0
         with np.errstate(divide="ignore", invalid="ignore"):
             z = np.where(np.abs(h) > 0, (4.0 / 3.0) * bins * np.conj(h) / np.abs(h) ** 2, 0)
         record["h"] = h
@@ -559,6 +582,11 @@ class Receiver:
         layer_reference = np.zeros(3)
         layer_cells = np.zeros(3, dtype=np.int64)
         delta = 2.0 ** -9 * np.sqrt(2.0)
+
+        # a cell of the selected segment that this symbol does not write is not judged
+        if selected_group is not None:
+            rank = selected_group.index(segment)
+            self.buffer[rank * nd:(rank + 1) * nd] = np.nan
         for number in range(13):
             position = POSITION_OF_SEGMENT[number]
             carriers = np.arange(position * ns, (position + 1) * ns)
@@ -586,6 +614,7 @@ class Receiver:
                 scaled = round_half_away(scaled.real) + 1j * round_half_away(scaled.imag)
                 cell = (saturate(round_half_away(scaled.real / 64), -127, 127)
                         + 1j * saturate(round_half_away(scaled.imag / 64), -127, 127))
+                cell[self.unsure[carriers]] = np.nan
                 self.buffer[address] = cell
         record["mer"] = dict(carrier=error_carrier, low=bound_low, high=bound_high,
                              error=layer_error, reference=layer_reference, cells=layer_cells,

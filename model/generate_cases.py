@@ -34,10 +34,17 @@ CFG = dict(
     info3=38, tmcc_state=39, param_in_use=40, irq=41, irq_mask=42, figure_from=43,
     figure_to=44, window2_start=45, window2_length=46, frame_symbol=47, layers=48,
     layers2=66, hold_symbol=84, switch_symbol=85, switch_param=86, frame_offset=87,
-    reset_symbol=88, tx_switch=91, sparse_from=92, sparse_to=93, sparse_low=94,
+    reset_symbol=88, fade=89, tx_switch=91, sparse_from=92, sparse_to=93, sparse_low=94,
     sparse_high=95, overrun_symbol=96, skip_symbol=97, coefficients=98, coefficients_written=118,
-    unlock_symbol=119, map_error_symbol=120,
+    unlock_symbol=119, map_error_symbol=120, jumps=121,
 )
+# a jump skips carriers k to k + extra of one symbol, given as (symbol << 24) | (extra << 13) | k
+JUMP_WORDS = 7
+# symbols s with bit s mod 8 set are sent at 7/8 of the amplitude. a column then differs
+# from its value one symbol and four symbols before in the checked symbols of both runs.
+FADE = 0x5A
+# a dm_ cell that the model does not judge, (-128, -128), which saturation never gives
+UNJUDGED = 0x8080
 
 
 def pack(value):
@@ -120,6 +127,8 @@ def simulate(run):
         ready = s in (start + 1, run.get("reload_symbol"))
         transmitter = [item for item in transmitters if item[0] <= s][-1][2]
         bins = transmitter.symbol(s, tmcc_words[s] & 1, tmcc_words[s] >> 4)
+        if run.get("fade", 0) >> (s % 8) & 1:
+            bins = np.floor(bins.real * 7 / 8) + 1j * np.floor(bins.imag * 7 / 8)
         received = None
         if s == run.get("skip_symbol"):
             received = np.ones(nc, dtype=bool)
@@ -128,6 +137,10 @@ def simulate(run):
             received = np.zeros(nc, dtype=bool)
             received[run["sparse"][2]:run["sparse"][3] + 1] = True
             received[nc - 1] = True
+        for symbol, carrier, extra in run.get("jumps", ()):
+            if symbol == s:
+                received = np.ones(nc, dtype=bool) if received is None else received
+                received[carrier:carrier + extra + 1] = False
         control = dict(segment=segment, params=run.get("forced"), table=images[list_index][0],
                        entries=dict((k, kind) for k, kind in lists[list_index]), list_ready=ready)
         records.append(receiver.run_symbol(s, bins, control, received))
@@ -205,6 +218,12 @@ def write_run(run):
     cfg[CFG["reset_symbol"]] = run.get("reset_symbol", 0)
     cfg[CFG["overrun_symbol"]] = run.get("overrun_symbol", 0)
     cfg[CFG["skip_symbol"]] = run.get("skip_symbol", 0)
+    cfg[CFG["fade"]] = run.get("fade", 0)
+    jumps = run.get("jumps", ())
+    assert len(jumps) <= JUMP_WORDS
+    for index, (symbol, carrier, extra) in enumerate(jumps):
+        assert symbol < 256 and extra < 2048
+        cfg[CFG["jumps"] + index] = (symbol << 24) | (extra << 13) | carrier
     cfg[CFG["figure_from"]], cfg[CFG["figure_to"]] = run.get("figure", (0, 0))
 
     # mer windows
@@ -241,7 +260,8 @@ def write_run(run):
                 dm_words += [2] + [0] * nd
                 continue
             header = 1 | (dm["modulation"] << 4) | (int(bool(dm["frame"])) << 8)
-            cells = [((int(c.real) & 0xFF) << 8) | (int(c.imag) & 0xFF) for c in dm["cells"]]
+            cells = [UNJUDGED if np.isnan(c) else ((int(c.real) & 0xFF) << 8) | (int(c.imag) & 0xFF)
+                     for c in dm["cells"]]
             dm_words += [header] + cells
     if "boost" in run:
         values = [word >> shift & 0xFF for word in dm_words for shift in (0, 8)]
@@ -353,17 +373,29 @@ def runs():
     # tap taking another's column or coefficient shows in the cells
     written = [[-10, 24, -30, 24, 170, 95, -30, 20, 30, -37],
                [12, -22, 26, -20, 95, 170, 20, -28, 34, -31]]
+    # skipped carriers clear of the list: runs of carriers below a layer C target of each
+    # residue modulo 3, long enough that the target's window was not received, then AC2
+    # carriers whose targets put tap 8 in the lower and the upper half of each differential
+    # segment
+    jumps = [(5, 1838, 16), (6, 2037, 29), (6, 2550, 10),
+             (5, 1142, 0), (5, 1251, 0), (6, 1549, 0), (6, 1628, 0)]
+    for _, carrier, _ in jumps:
+        edge += list(range(carrier + 1, carrier + 25))
     yield dict(name="edges", mode=2, symbols=8, period=8, gain=gain, seed=2,
                tx=mode2, forced=mode2, lists=[mode2], segment=1, frames=[],
                window=(5, 2), carriers=sorted(set(edge)), dm=(4, 4), class_symbol=3,
                channel=(0.35, 40), coefficients=written, tmcc_shift=EDGES_TMCC_SHIFT,
-               ac_position=EDGES_AC_POSITION)
+               ac_position=EDGES_AC_POSITION, jumps=jumps, fade=FADE)
 
     mode3 = layers((DQPSK, 0, 13))
+    # a two-path channel and the written taps, so that the carrier-0 column that each tap
+    # takes inside a differential segment shows, and an AC2 carrier skipped below the
+    # selected segment
     yield dict(name="mode3_differential", mode=3, symbols=22, period=4, gain=gain, seed=3,
                tx=mode3, forced=mode3, lists=[mode3], segment=7, offset=200,
                sparse=(4, 22, 0, 431), frames=[(mode3, mode3, 15)], flips={5: 10, 13: 9},
-               dm=(1, 3), class_symbol=3, tmcc_symbol=21, irq=(0x02, 0x5E))
+               dm=(1, 3), class_symbol=3, tmcc_symbol=21, irq=(0x02, 0x5E),
+               channel=(0.35, 40), coefficients=written, jumps=[(3, 4190, 0)], fade=FADE)
 
     interleaved = layers((QAM16, 1, 1), partial=True)
     yield dict(name="interleave", mode=1, symbols=427, period=68, gain=gain, seed=4,
@@ -389,6 +421,7 @@ def runs():
                tx=resets, forced=resets, lists=[resets, resets], drop=(727,), map_error_symbol=25,
                segment=0, frames=[],
                sparse=(0, 34) + region, reset_symbol=23, window=(6, 2),
+               jumps=[(8, 648, 2), (9, 648, 5)],
                carriers=list(range(*region)), dm=(5, 29), unchecked=[(17, 28)])
 
 
