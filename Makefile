@@ -115,7 +115,7 @@ test: signoff-function ci signoff-early
 
 signoff-function:
 	signoff lock
-	signoff run signoff/busselton_mer.toml --only lock,design,bench,mutants
+	signoff run signoff/busselton_mer.toml --only lock,design,bench,mutants,coverage
 
 signoff-early: $(BUILD_DIR)/7_legal.odb
 	signoff run signoff/busselton_mer.toml --early $(BUILD_DIR)/7_legal.odb
