@@ -10,9 +10,12 @@ The documents are in doc/: the specification with its floorplan and clock plan (
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 89.40 MHz (11.186 ns), slow corner with 5% OCV, 0.34 ns setup uncertainty | WNS +0.129 ns, TNS 0 at detailed placement, ideal clocks | place_base_01 (7c2708e) |
+| Core clock | 89.40 MHz (11.186 ns), slow corner with 5% OCV, 0.34 ns setup uncertainty | WNS +0.094 ns, TNS 0 at detailed placement with the scan chains, ideal clocks | place_base_02 (f96cff4) |
 | AXI4-Lite clock | 44.70 MHz, synchronous to the core clock | met at placement, with 0.5 ns of pin skew allowed between the clocks | place_base_01 |
 | Throughput | one bin every 11 cycles | 11.0 cycles per bin (bench_bin_interval_cycles) | bench, workload run |
+| Testbench | self-checking, written from the specification | 6 runs pass in 22 s of simulation | signoff bench |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30 and 14 of 20 | signoff mutants |
+| Coverage | 90% of lines and of branches | 98.8% of lines, 96.9% of branches | signoff coverage |
 | Size | about 32,000 standard cells, INTERP_TAPS 6 to 12 | 31,837 cells with INTERP_TAPS = 10 | first_synthesis |
 | Starting utilization | 50% base, 56% reduced | 50.0% base (3.27 x 4.59 mm core) | place_base_01 |
 | Hold, slow and fast corners | 50 ps uncertainty | not measured yet (no clock tree) | |
