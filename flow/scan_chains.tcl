@@ -78,7 +78,7 @@ foreach group [list $core_units $axi_units] count [list [expr {$chain_count - $a
 # which leaves the tie cell that held it low
 set report [open $build/reports/scan_chains.txt w]
 for {set index 0} {$index < [llength $chains]} {incr index} {
-  set previous [[$block findBTerm "scan_in\\\[$index\\\]"] getNet]
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   set position 0
   foreach inst [lindex $chains $index] {
     [$inst findITerm SCD] connect $previous
@@ -91,7 +91,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     puts $report "$index $position [string map {\\ ""} [$inst getName]]"
     incr position
   }
-  set port [$block findBTerm "scan_out\\\[$index\\\]"]
+  set port [$block findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
   $port disconnect
   set loads [lmap iterm [$tied getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]

@@ -47,7 +47,6 @@ abc -liberty $cell_lib {*}$dont_use -D 11186
 opt_clean -purge
 
 setundef -zero
-splitnets -ports
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
