@@ -157,6 +157,31 @@ Mutation testing (``signoff run signoff/busselton_mer.toml --only mutants``) dra
    * - Second symbol buffer enabled for reads in every cycle
      - A read changes no stored cell, and the specification defines every dm_ cell by what was written, so an extra read cannot be seen at the ports.
 
+Checks beside the testbench
+---------------------------
+
+Four scripts cover what the sign-off command does not measure. Each was run once on a deliberately broken input, kept under build/ and never committed, and failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Script (make target)
+     - What it checks
+     - Broken input and result
+   * - scripts/check_four_state.py (check-four-state)
+     - Icarus simulation of the synthesized netlist with the kit's cell and SRAM models: no control output (dm_valid, dm_first, dm_frame, the AXI4-Lite ready and valid outputs, irq, scan_out) is x or z from eight cycles after either reset ends, and register reads of reset values give no x. 7 s.
+     - The netlist with the reset pin of s_axi_bvalid's flop tied inactive: "UNKNOWN s_axi_bvalid", no read answered, exit 1.
+   * - scripts/check_scan_shift.py (check-scan-shift)
+     - Verilator simulation of the scan-stitched netlist in shift mode (scan_mode, scan_en and both resets at 1, 50 ns clocks): runs of ones, then zeros across the reset synchronizer positions (design review R2), alternating and random patterns leave every chain after exactly its length, and every flop holds its reported position. 70 s. Passes on the placed netlist with its eight chains.
+     - Two neighbouring elements of chain 0 swapped: "MISPLACED chain 0 position 500". Chain 3 broken at position 700: "MISMATCH chain 3 cycle 1072 scan_out x". Exit 1 both times.
+   * - scripts/check_clocks.py (check-clocks)
+     - On the database after the clock tree, at the slow and fast corners: insertion delay and skew of clk and s_axi_aclk, each SRAM clock pin against the mean arrival of the registers that feed and capture it (0.6 to 1.0 ns early at slow, 0.35 to 1.0 ns at fast, design review R6), and s_axi_aclk's mean arrival within 0.3 ns of clk's (R7).
+     - Every SRAM clock pin moved onto a leaf net of its own registers: none of the 16 SRAMs inside the window, exit 1.
+   * - scripts/check_floorplan.py (part of make ci)
+     - Utilization, keep-outs, pin sides and the 1.95 mm bound, the west pin order of the interface, macro orientations and places in the array, and the supply layers.
+     - The placed DEF with one time-deinterleaver bank turned from R0 to MX: "macro u_tdi/u_bank_0/u_macro in row 3 is MX, not R0", exit 1.
+
 Not covered
 -----------
 
