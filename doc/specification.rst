@@ -205,7 +205,7 @@ Clock plan
 
 clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels, about 3 ns of insertion delay at the slow corner. Three rules shape it.
 
-* Each SRAM clock pin arrives about 0.8 ns before the registers of its bank. The 2048x64 macro needs 0.82 to 1.06 ns of hold on A_ADDR, A_DIN and A_BM at the slow corner, while a register at the pins launches about 0.36 ns after its clock edge. The early SRAM clock turns a hold miss of about 0.76 ns into a small margin, and the read path (about 9.0 ns clock to output at the slow corner) gains the same 0.8 ns, which leaves about 1.8 ns of setup slack into the read register. Input setup keeps over 9 ns.
+* Each SRAM clock pin arrives about 0.8 ns before the registers of its bank. The 2048x64 macro needs 0.82 to 1.06 ns of hold on A_ADDR, A_DIN and A_BM at the slow corner, while a register at the pins launches about 0.36 ns after its clock edge. The early SRAM clock turns a hold miss of about 0.76 ns into a small margin, and the read path (about 9.0 ns clock to output at the slow corner) gains the same 0.8 ns, which leaves about 1.8 ns of setup slack into the read register. Input setup keeps over 9 ns. The window is measured against the mean arrival of the registers that feed and capture each SRAM: 0.6 to 1.0 ns early at the slow corner, and 0.35 to 1.0 ns at the fast corner, where the inputs need 0.35 to 0.41 ns of hold.
 * s_axi_aclk's tree serves only the north band, a few hundred registers. It is built to clk's latency by a delay at its root, sized after clk's tree, so that its registers arrive within 0.3 ns of clk's mean arrival at every corner. Without it, every crossing bit from s_axi_aclk to clk would miss hold by about 2.4 ns at the slow corner.
 * The constraints add 0.5 ns of uncertainty between clk and s_axi_aclk, in both directions and for setup and hold, on top of the 0.34 ns and 50 ps of the specification. That is the pin skew that the block tolerates from the chip's divider and tree (see the integration notes).
 
