@@ -47,6 +47,7 @@ proc read_built_stage {name {mode func} {wires placement}} {
   read_both_corners
   source $platform/setRC.tcl
   set_routing_layers -signal Metal2-Metal5
+  set_wire_rc -clock -layers {Metal4 Metal5}
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   estimate_parasitics -$wires

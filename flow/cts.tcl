@@ -4,228 +4,328 @@ read_both_corners
 read_sdc $build/9_place.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_advance 0.8
 set report [open $build/reports/clock_tree.txt w]
 
-proc flop_of {iterm} {
-  # a bank register seen through the buffers that repair put between it and the macro pin
-  set seen 0
-  while {$iterm ne "NULL" && [incr seen] < 8} {
-    set inst [$iterm getInst]
-    if {[$inst findITerm SCD] ne "NULL"} { return $inst }
-    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} { return "" }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} { return "" }
-    set iterm [$net getFirstOutput]
-  }
-  return ""
-}
-
-# registers at each macro's pins, and the macro clock pins off the net, so that the tree is built for
-# the registers alone and each macro is hung on it afterwards
+# registers that feed and capture each SRAM, as the clock check counts them
 set banks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set inputs [get_pins -quiet [lmap pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {string cat $name / $pin}]]
+  set pins [concat [get_fanin -to $inputs -startpoints_only -flat] \
+    [get_fanout -from [get_pins -quiet $name/A_DOUT*] -endpoints_only -flat]]
   set registers {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
-    if {[$iterm isInputSignal]} {
-      set flop [flop_of [$net getFirstOutput]]
-      if {$flop ne ""} { dict set registers [$flop getName] $flop }
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getInst] findITerm SCD] ne "NULL"} { dict set registers [[$load getInst] getName] [$load getInst] }
-      }
-    }
+  foreach pin $pins {
+    if {[catch {$pin instance} cell] || $cell eq "NULL" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    dict set registers [get_full_name $cell] 1
   }
-  set clock_pin [$inst findITerm A_CLK]
-  dict set banks [$inst getName] [list $inst [$clock_pin getNet] [dict values $registers]]
-  $clock_pin disconnect
+  dict set banks $name [list $inst [[$inst findITerm A_CLK] getNet] [dict keys $registers]]
 }
 
-# tree: eight sinks at most on every leaf (the fanout limit of the kit's Liberty), the clock gates
-# clustered as tightly as the registers, and trunk buffers 300 um apart
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 150 -distance_between_buffers 300 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+# the SRAM clock pins come off the net, so that the tree is built for registers and gates alone
+foreach name [dict keys $banks] {
+  [[lindex [dict get $banks $name] 0] findITerm A_CLK] disconnect
+}
+
+# one tree a clock with the gates as plain sinks: with insertion delays the builder puts the gates on a
+# macro tree of their own and pads the registers to it
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 200 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -no_insertion_delay -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
 
-proc add_buffer {master net loads name x y} {
-  # a buffer that takes over the given loads of a net, placed at x y (um) until legalization
-  global block dbu
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
+# arrivals without derates: the late one is the slow corner's, the early one the fast corner's
+proc refresh {} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  estimate_parasitics -placement
+}
+
+
+proc arrival {pin} {
+  list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+}
+
+proc mean_arrival {pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    lassign [arrival $pin] late early
+    set slow [expr {$slow + $late}]
+    set fast [expr {$fast + $early}]
+  }
+  list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]
+}
+
+proc register_clock_pins {clock} {
+  get_pins -quiet [all_registers -clock $clock -clock_pins -edge_triggered] -filter "name == CLK"
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} { lappend nets $net }
+  }
+  return $nets
+}
+
+# leaves wider than the Liberty's fanout limit of 8, split into groups of nearby loads
+set split 0
+foreach net [clock_nets] {
+  set loads [clock_loads $net]
+  if {[llength $loads] <= 8} continue
+  set placed {}
   foreach iterm $loads {
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    $iterm connect $output
+    lassign [$iterm getAvgXY] - x y
+    lappend placed [list $iterm $x $y]
   }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $inst
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set placed [lsort -integer -index 2 $placed]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  for {set start 0} {$start < [llength $placed]} {incr start $size} {
+    set group [lrange $placed $start [expr {$start + $size - 1}]]
+    set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $group {sta_pin [lindex $load 0]}] \
+      -location [list $x $y] -buffer_name clock_split_$split -net_name clock_split_net_$split
+    incr split
+  }
+}
+puts "split $split clock leaves"
+refresh
+
+# clock tree as nets and their loads, through buffers and gates, with the slow arrival at every register below
+proc is_tree_cell {inst} {
+  string match {sg13g2_[bs][ul][fg]*} [[$inst getMaster] getName]
 }
 
-proc arrival {pin_name} {
-  # mean of early and late arrival of the rising clock at a pin, per corner
-  sta::worst_slack_cmd max
-  set pin [get_pins $pin_name]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [lindex [dict values $times] 0]
+proc span {net} {
+  global spans
+  if {[dict exists $spans $net]} { return [dict get $spans $net] }
+  set low 1e9
+  set high -1e9
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst]} {
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lassign [span [$output getNet]] below_low below_high
+    } else {
+      set below_low [lindex [arrival [sta_pin $iterm]] 0]
+      set below_high $below_low
+    }
+    set low [expr {min($low, $below_low)}]
+    set high [expr {max($high, $below_high)}]
+  }
+  dict set spans $net [list $low $high]
+  return [list $low $high]
 }
 
-proc register_means {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  return $means
+# skew balance: a branch whose latest register is early gets buffers ahead of its driver, as high in the
+# tree as possible, so that the gated branches (gate and local tree) and the plain ones end level
+proc percentile {values fraction} {
+  set values [lsort -real $values]
+  lindex $values [expr {int($fraction * ([llength $values] - 1))}]
 }
 
-# each macro hangs on the tree above its bank, early by the advance: the path from a bank register up to
-# the root is walked, and the last ungated buffer that is early enough, with room for the wire, takes a tap buffer
-set taps {}
-foreach name [dict keys $banks] {
-  lassign [dict get $banks $name] inst net registers
-  set total 0.0
-  foreach register $registers {
-    set total [expr {$total + [dict get [arrival "[$register getName]/CLK"] slow]}]
+proc pad {net target} {
+  global padded dbu
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    set tree [expr {[is_tree_cell $inst] && $output ne "NULL" && [$output getNet] ne "NULL"}]
+    set high [expr {$tree ? [lindex [span [$output getNet]] 1] : [lindex [arrival [sta_pin $iterm]] 0]}]
+    set count [expr {min(6, int(($target - $high) / 0.18))}]
+    if {$count > 0} {
+      lassign [$inst getLocation] x y
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [sta_pin $iterm] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clock_pad_$padded -net_name clock_pad_net_$padded
+        incr padded
+      }
+    } elseif {$tree} {
+      pad [$output getNet] $target
+    }
   }
-  set target [expr {$total / [llength $registers] - $sram_advance}]
-  set clock_box [[$inst findITerm A_CLK] getBBox]
-  set pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-  set pin_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+}
 
-  set path {}
-  set driver [[[lindex $registers 0] findITerm CLK] getNet]
-  set driver [$driver getFirstOutput]
-  while {$driver ne "NULL"} {
-    lappend path $driver
-    set input [expr {[[$driver getInst] findITerm A] ne "NULL" ? "A" : "CLK"}]
-    set upper [[[$driver getInst] findITerm $input] getNet]
-    set driver [$upper getFirstOutput]
+set padded 0
+for {set round 0} {$round < 6} {incr round} {
+  set spans {}
+  set late {}
+  foreach pin [register_clock_pins clk] { lappend late [lindex [arrival $pin] 0] }
+  set target [percentile $late 0.9]
+  set before $padded
+  pad [[$block findBTerm clk] getNet] $target
+  puts [format "balance round %d: target %.3f ns, %d buffers" $round $target [expr {$padded - $before}]]
+  refresh
+  if {$padded == $before} break
+}
+
+# each SRAM hangs by a tap buffer on the ungated net whose arrival, with the tap and its wire, comes
+# nearest to its registers' mean less the advance; buffers at the pin make up what is left
+proc ungated_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [clock_loads [lindex $nets $index]] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
   }
-  set gate [lsearch -all [lmap driver $path {string match {sg13g2_slgcp*} [[[$driver getInst] getMaster] getName]}] 1]
-  set ungated [expr {[llength $gate] ? [lrange $path [expr {[lindex $gate end] + 1}] end] : $path}]
+  return $nets
+}
 
-  set chosen ""
-  foreach driver $ungated {
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0.0 }
+  lindex [arrival [sta_pin $driver]] 0
+}
+
+proc tap_choice {target pin_x pin_y bias} {
+  global tap_nets dbu
+  set best ""
+  set best_miss 1e9
+  foreach candidate $tap_nets {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || [llength [clock_loads $candidate]] >= 8} continue
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) / 1000.0}]
-    set time [dict get [arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow]
-    if {$time + 0.15 + 0.25 * $distance <= $target} { set chosen $driver; break }
+    set estimate [expr {[net_arrival $candidate] + 0.2 + 0.1 * $distance + $bias}]
+    set miss [expr {abs($estimate - $target) + 0.05 * $distance}]
+    if {$miss < $best_miss} { set best [list $candidate $estimate $x $y]; set best_miss $miss }
   }
-  if {$chosen eq ""} {
-    set chosen [lindex $ungated end]
-  }
-  lassign [[$chosen getInst] getLocation] x y
-  set tap_name "clock_tap_[string map {. _} [string map {{\\} {}} $name]]"
-  set clock_pin [$inst findITerm A_CLK]
-  add_buffer sg13g2_buf_8 [$chosen getNet] [list $clock_pin] $tap_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-  estimate_parasitics -placement
-  dict set taps $name [list $target $pin_x $pin_y]
+  return $best
 }
-repair_clock_nets
-estimate_parasitics -placement
 
-# delay buffers at the macro pin where the tap came out too early
+set taps {}
+set tap_nets [ungated_nets [[$block findBTerm clk] getNet]]
+foreach name [lsort [dict keys $banks]] {
+  lassign [dict get $banks $name] inst net registers
+  set pins [get_pins [lmap register $registers {string cat $register /CLK}]]
+  set target [expr {[lindex [mean_arrival $pins] 0] - $sram_advance}]
+  set clock_pin [$inst findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] - pin_x pin_y
+  lassign [tap_choice $target $pin_x $pin_y 0.0] best estimate x y
+  set tap clock_tap_[string map {. _} $name]
+  $clock_pin connect $best
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pin $clock_pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $tap -net_name ${tap}_net
+  dict set taps $name [list $target $pin_x $pin_y $estimate]
+}
+refresh
+
+# a tap that came out late moves up the tree, by the error of the first guess
+foreach name [dict keys $taps] {
+  lassign [dict get $taps $name] target pin_x pin_y estimate
+  set clock_pin [[$block findInst $name] findITerm A_CLK]
+  set late [expr {[lindex [arrival [sta_pin $clock_pin]] 0] - $target}]
+  if {$late < 0.1} continue
+  set bias [expr {[lindex [arrival [sta_pin $clock_pin]] 0] - $estimate}]
+  lassign [tap_choice $target $pin_x $pin_y $bias] best estimate x y
+  set tap [[[$clock_pin getNet] getFirstOutput] getInst]
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $best
+  $tap setLocation $x $y
+  puts [format "tap of %s was %.3f ns late, moved to %s" $name $late [$best getName]]
+}
+refresh
+
 foreach name [dict keys $taps] {
   lassign [dict get $taps $name] target pin_x pin_y
-  for {set added 0} {$added < 12} {incr added} {
-    set time [dict get [arrival "$name/A_CLK"] slow]
-    if {$time >= $target - 0.06} break
-    set clock_pin [[$block findInst $name] findITerm A_CLK]
-    add_buffer sg13g2_buf_2 [$clock_pin getNet] [list $clock_pin] "[[$clock_pin getNet] getName]_delay_$added" \
-      [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]
-    estimate_parasitics -placement
+  set clock_pin [[$block findInst $name] findITerm A_CLK]
+  for {set added 0} {$added < 8} {incr added} {
+    if {[lindex [arrival [sta_pin $clock_pin]] 0] >= $target - 0.1} break
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta_pin $clock_pin] \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name clock_tap_delay_[string map {. _} $name]_$added
+    refresh
   }
 }
 
-# s_axi_aclk's root delay, sized against clk's tree at both corners
-set core [register_means clk]
-set axi [register_means s_axi_aclk]
-set root_net [[$block findBTerm s_axi_aclk] getNet]
-set port_box [[lindex [[$block findBTerm s_axi_aclk] getBPins] 0] getBBox]
-set root_x [expr {[$port_box xMin] / double($dbu)}]
-set root_y [expr {[$port_box yMin] / double($dbu) - 30.0}]
-set last [add_buffer sg13g2_buf_4 $root_net [$root_net getITerms] axi_root_delay_0 $root_x $root_y]
-estimate_parasitics -placement
-set step [register_means s_axi_aclk]
+# s_axi_aclk's root delay: a chain of buffers at the port, its length chosen from one buffer's step so that
+# the registers' mean comes nearest clk's at both corners
+proc corner_means {clock} { mean_arrival [register_clock_pins $clock] }
+set core [corner_means clk]
+set axi [corner_means s_axi_aclk]
+set port_net [[$block findBTerm s_axi_aclk] getNet]
+lassign [[$block findBTerm s_axi_aclk] getFirstPinLocation] - root_x root_y
+set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) - 20.0}]]
+set delay_net [get_nets [$port_net getName]]
+insert_buffer -buffer_cell sg13g2_buf_4 -net $delay_net -location $root_location -buffer_name axi_root_delay_0
+refresh
+set step [corner_means s_axi_aclk]
 set best_count 1
 set best_miss 1e9
-for {set count 1} {$count <= 100} {incr count} {
+for {set count 1} {$count <= 40} {incr count} {
   set miss 0.0
-  foreach corner {slow fast} {
-    set per_buffer [expr {[dict get $step $corner] - [dict get $axi $corner]}]
-    set offset [expr {[dict get $axi $corner] + $count * $per_buffer - [dict get $core $corner]}]
+  foreach corner {0 1} {
+    set per_buffer [expr {[lindex $step $corner] - [lindex $axi $corner]}]
+    set offset [expr {[lindex $axi $corner] + $count * $per_buffer - [lindex $core $corner]}]
     set miss [expr {max($miss, abs($offset))}]
   }
   if {$miss < $best_miss} { set best_miss $miss; set best_count $count }
 }
 for {set count 1} {$count < $best_count} {incr count} {
-  set last [add_buffer sg13g2_buf_4 $root_net [list [$last findITerm A]] axi_root_delay_$count $root_x $root_y]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $delay_net -location $root_location -buffer_name axi_root_delay_$count
 }
 
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+refresh
 
 # clock tree figures
-set core [register_means clk]
+set core [corner_means clk]
 foreach clock {clk s_axi_aclk} {
-  lassign [::clock_arrival::measure $clock] - pins means
-  foreach corner {slow fast} {
-    set times {}
-    dict for {pin corners} $pins { lappend times [dict get $corners $corner] }
+  set pins [register_clock_pins $clock]
+  foreach corner {slow fast} index {0 1} {
+    set times [lmap pin $pins {lindex [arrival $pin] $index}]
     puts $report [format "%-10s %-4s registers %5d  insertion mean %.3f  min %.3f  max %.3f  skew %.3f ns" $clock $corner \
-      [llength $times] [dict get $means $corner] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+      [llength $times] [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
   }
 }
-set axi [register_means s_axi_aclk]
-foreach corner {slow fast} {
+set axi [corner_means s_axi_aclk]
+foreach corner {slow fast} index {0 1} {
   puts $report [format "s_axi_aclk offset from clk mean at %s: %+.3f ns (root delay of %d buffers)" $corner \
-    [expr {[dict get $axi $corner] - [dict get $core $corner]}] $best_count]
+    [expr {[lindex $axi $index] - [lindex $core $index]}] $best_count]
 }
 puts $report "\nmacro                          bank registers  arrival slow / fast  bank mean slow / fast  advance slow / fast"
 foreach name [lsort [dict keys $banks]] {
   lassign [dict get $banks $name] inst net registers
-  set macro [arrival "$name/A_CLK"]
-  set sums {slow 0.0 fast 0.0}
-  foreach register $registers {
-    dict for {corner time} [arrival "[$register getName]/CLK"] { dict set sums $corner [expr {[dict get $sums $corner] + $time}] }
-  }
-  set count [llength $registers]
-  puts $report [format "%-32s %4d  %7.3f %7.3f  %7.3f %7.3f  %7.3f %7.3f" [string map {{\\} {}} $name] $count \
-    [dict get $macro slow] [dict get $macro fast] [expr {[dict get $sums slow] / $count}] [expr {[dict get $sums fast] / $count}] \
-    [expr {[dict get $sums slow] / $count - [dict get $macro slow]}] [expr {[dict get $sums fast] / $count - [dict get $macro fast]}]]
+  lassign [arrival [get_pins $name/A_CLK]] macro_slow macro_fast
+  lassign [mean_arrival [get_pins [lmap register $registers {string cat $register /CLK}]]] mean_slow mean_fast
+  puts $report [format "%-32s %4d  %7.3f %7.3f  %7.3f %7.3f  %7.3f %7.3f" $name [llength $registers] \
+    $macro_slow $macro_fast $mean_slow $mean_fast [expr {$mean_slow - $macro_slow}] [expr {$mean_fast - $macro_fast}]]
 }
-
-# fanout of every clock net, down through buffers and gates
 set widest 0
-set pending [lmap port {clk s_axi_aclk} {[$block findBTerm $port] getNet}]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    set inst [$iterm getInst]
-    if {[$inst findITerm SCD] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-    }
-  }
-  set widest [expr {max($widest, $loads)}]
-}
-puts $report "\nwidest clock net fanout: $widest"
+foreach net [clock_nets] { set widest [expr {max($widest, [llength [clock_loads $net]])}] }
+puts $report "\nwidest clock net fanout: $widest, split leaves: $split, balance buffers: $padded"
 close $report
 
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
 write_stage 10_cts

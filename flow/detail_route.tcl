@@ -1,8 +1,8 @@
 source flow/common.tcl
 read_built_stage 13_global_route
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-set arguments [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1 \
+set arguments [list -droute_end_iter 64 -verbose 1 \
   -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log -drc_report_iter_step 10]
 detailed_route {*}$arguments
 

@@ -13,6 +13,11 @@ write_verilog $build/final.v
 write_sdc -no_timestamp $build/final.sdc
 
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+
+# the extraction reaches the timer only through the SPEF
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
 report_figures final "extracted"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 3 > $build/reports/timing_final.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $build/reports/timing_final.txt

@@ -1,13 +1,12 @@
 source flow/common.tcl
 read_built_stage 12_shift
 
-# signals on Metal1 to Metal5, never on the top metals
-# Metal1 carries the rails and the cells' pins, and crowding Metal2 and Metal3 slows detailed routing
-# most, so those keep the largest share of their tracks in reserve.
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# signals on Metal2 to Metal5, never on the top metals, and clocks on Metal4 and Metal5, as their wires were
+# estimated since the tree. Crowding Metal2 and Metal3 slows detailed routing most, so those keep the largest
+# share of their tracks in reserve.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

@@ -7,6 +7,9 @@ synth = "build/busselton_mer/1_synth.v"
 odb = "build/busselton_mer/final.odb"
 gds = "build/busselton_mer/final.gds"
 
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
