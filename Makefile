@@ -142,3 +142,7 @@ check-scan-shift: $(SCAN_NETLIST)
 
 check-clocks: $(BUILD_DIR)/$(CLOCK_STAGE).odb
 	python3 -B scripts/check_clocks.py --database $< --threads 4 --build $(OWN_CHECKS)/clocks
+
+# picture of the routed layout, drawn from the GDS
+$(BUILD_DIR)/reports/layout_routed.png: $(BUILD_DIR)/final.gds flow/gds_picture.py
+	$(PYTHON_EXE) flow/gds_picture.py $< $@

@@ -51,3 +51,12 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - not routed
      - not routed
      - 920,160
+   * - route_base_01
+     - 742fc82
+     - routed, GDS
+     - -3.96
+     - -180
+     - -1.04 slow, -0.54 fast
+     - 0
+     - 0 (router), 1 antenna net
+     - 924,722
