@@ -2,6 +2,9 @@ include = "signoff/busselton_mer.limits.toml"
 design = "design.json"
 patience = 4
 
+# s_axi_aclk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "s_axi_aclk"]]
+
 [files]
 synth = "build/busselton_mer/1_synth.v"
 odb = "build/busselton_mer/final.odb"
@@ -35,3 +38,18 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the scan ports stand in the RTL with their outputs tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and window word is 32 bits wide, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[31]"]
+reason = "no writable register or window word has a bit 31"
