@@ -60,3 +60,12 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - 0 (router), 1 antenna net
      - 924,722
+   * - signoff_base_01
+     - 742fc82
+     - full sign-off run
+     - -4.714
+     - (251 endpoints)
+     - -0.912 slow, -0.537 fast
+     - 0
+     - DRC and LVS clean, 1 antenna net
+     - 924,722

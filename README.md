@@ -18,12 +18,16 @@ The documents are in doc/: the specification with its floorplan and clock plan (
 | Coverage | 90% of lines and of branches | 98.8% of lines, 96.9% of branches | signoff coverage |
 | Size | about 32,000 standard cells, INTERP_TAPS 6 to 12 | 31,837 cells with INTERP_TAPS = 10 | first_synthesis |
 | Starting utilization | 50% base, 56% reduced | 50.0% base (3.27 x 4.59 mm core) | place_base_01 |
-| Hold, slow and fast corners | 50 ps uncertainty | not measured yet (no clock tree) | |
-| Static IR drop | 3% per rail | not measured yet | |
-| DRC and LVS | clean | not run yet (not routed) | |
+| Routed timing | met at every corner with 5% OCV and extracted parasitics | setup -4.71 ns (251 endpoints), hold -0.91 ns slow and -0.54 ns fast | full sign-off run on route_base_01 (742fc82) |
+| Clock plan | SRAM clocks 0.6 to 1.0 ns early at slow; s_axi_aclk within 0.3 ns of clk | 8 of 16 SRAMs outside at slow; s_axi_aclk +0.37 ns | route_base_01, scripts/check_clocks.py |
+| Power | (no limit) | 21.2 mW at typical on the workload run | full sign-off run |
+| Static IR drop | 3% per rail | 0.04% VDD, 0.06% VSS, fed over the TopMetal1 pins | full sign-off run |
+| Routing | no opens, shorts or router violations; no antenna fault | clean; one antenna net (ratio 245 against 200) | full sign-off run |
+| Equivalence, gate-level simulation | final netlist equal to the synthesized one and to the RTL | equiv, rtl and gatesim pass | full sign-off run |
+| DRC and LVS | clean | DRC (main rules) and LVS clean | full sign-off run |
 | Reduced outline | 56%, same pin coordinates, equivalent netlist | not built yet | |
 
-The block is not signed off. It has been placed, with its constraints, floorplan, power grid and placement checked. Scan stitching, clock trees, routing, GDS and the full sign-off run come next. What is open stands in signoff/pending.
+The block is not signed off. The base outline has been taken to a routed database and GDS, and the sign-off command has been run on it in full (runs/route_base_01.rst and runs/signoff_base_01.rst). Routed setup and hold, the clock plan's windows, port skew on s_axi_aclk, electrical limits on long nets and one antenna net are still missed; each stands in signoff/pending with its figure. The reduced outline has not been started. The RTL is not frozen yet.
 
 ## Building and testing
 
