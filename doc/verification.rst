@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified by one self-checking testbench, ``tb_busselton_mer`` in ``tb/tb_busselton_mer.sv``, which sees the design only through its ports and the AXI4-Lite registers. A Python model in ``model/`` builds the stimulus and predicts every checked result from the specification alone. The testbench plays the firmware's part: it loads the table store, sets ``LIST_READY``, writes ``CONTROL``, ``PARAM_FORCED``, ``PILOT`` and ``MER_WINDOW``, starts MER windows and reads the results back.
+The block's function is checked by one self-checking testbench, ``tb_busselton_mer`` in ``tb/tb_busselton_mer.sv``, which sees the design only through its ports and the AXI4-Lite registers. A Python model in ``model/`` builds the stimulus and predicts every checked result from the specification alone. The testbench plays the firmware's part: it loads the table store, sets ``LIST_READY``, writes ``CONTROL``, ``PARAM_FORCED``, ``PILOT`` and ``MER_WINDOW``, starts MER windows and reads the results back.
 
 Model and test data
 -------------------
