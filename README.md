@@ -2,7 +2,7 @@
 
 busselton-mer is the ISDB-T segmented MER analyzer block of a broadcast measurement ASIC. It takes one FFT bin every 11 cycles from the OFDM front end, classifies each carrier, estimates the channel from the scattered pilots, equalizes every cell, decodes TMCC, and accumulates the modulation error ratio per carrier and per layer. It also deinterleaves one selected segment in frequency and time and sends it to the demapper. The block is hardened flat on IHP SG13G2 at 89.40 MHz, with about 32,000 standard cells and 16 SRAM macros, in a base outline for stepping A and a reduced outline for stepping B.
 
-<img src="runs/place_base_01.png" width="260" alt="base outline after detailed placement">
+<img src="runs/route_base_01.png" width="260" alt="routed base outline: logic in the west stripe and channels, the 3 by 5 macro array to the east">
 
 The documents are in doc/: the specification with its floorplan and clock plan (doc/specification.rst), the ports and registers (doc/interface.rst), the integration notes, the design review table and the test plan. Runs of the flow and their records are in runs/.
 
@@ -35,6 +35,6 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design and bench checks, the flow from synthesis through global placement with its own checks (every endpoint constrained, every constraint matching, macros legal, every supply pin connected, and the floorplan and pin targets in scripts/check_floorplan.py), and the sign-off command's early checks on the placed database. `make place` runs the flow through detailed placement and writes the timing report and the layout picture under build/busselton_mer/reports. `python3 model/generate_cases.py` rebuilds the bench's inputs in tests/cases from the reference model.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow from synthesis through global placement with its own checks (every endpoint constrained, every constraint matching, macros legal, every supply pin connected, and the floorplan and pin targets in scripts/check_floorplan.py), and the sign-off command's early checks on the placed database. `make place` runs the flow through detailed placement and writes the timing report and the layout picture under build/busselton_mer/reports. `make route gds` carries it through the clock trees, timing repair, routing and the GDS, and `make signoff` rebuilds every stage from an empty build folder and runs the whole sign-off. The project's own checks beside the sign-off command are `make check-four-state`, `make check-scan-shift` and `make check-clocks` (doc/verification.rst). `python3 model/generate_cases.py` rebuilds the bench's inputs in tests/cases from the reference model.
 
 Tools the project needs, all as installed on the build machine: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD with OpenSTA, Verilator, KLayout with its Python module, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` (standard cells and SRAM macros). build/ is a scratch folder; nothing under it is committed.
