@@ -126,6 +126,9 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) route gds
 	signoff run signoff/busselton_mer.toml
+	$(MAKE) check-four-state check-scan-shift
+	python3 -B scripts/check_clocks.py --database $(BUILD_DIR)/final.odb --spef-slow $(BUILD_DIR)/final.spef \
+	  --spef-fast $(BUILD_DIR)/final.spef --threads 4 --build $(OWN_CHECKS)/clocks_final
 
 # own checks beside sign-off: unknowns after reset, the scan chains in shift, and the clock tree's windows
 OWN_CHECKS ?= build/own_checks
