@@ -65,7 +65,7 @@ $(BUILD_DIR)/reports/timing_place.txt: $(BUILD_DIR)/9_place.odb flow/report.tcl 
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/9_place.def $(BUILD_DIR)/reports/layout_place.png
 
 # clock trees, then timing repair at both corners, functional first and the chains' hold after
-$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/9_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/9_place.odb flow/cts.tcl flow/clock_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,cts,10_cts)
 
 $(BUILD_DIR)/11_timing.odb: $(BUILD_DIR)/10_cts.odb flow/cts_repair.tcl constraints/func.sdc $(FLOW_COMMON)
@@ -75,13 +75,24 @@ $(BUILD_DIR)/12_shift.odb: $(BUILD_DIR)/11_timing.odb flow/shift_hold.tcl constr
 	$(call openroad_stage,shift_hold,12_shift)
 
 # routing, fill and the final views
-$(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/12_shift.odb flow/global_route.tcl $(FLOW_COMMON)
+# global routes, the clock tuning and timing repair on them, then the chains' hold and antennas
+$(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/12_shift.odb flow/global_route.tcl flow/clock_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,global_route,13_global_route)
 
-$(BUILD_DIR)/14_route.odb: $(BUILD_DIR)/13_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/13_repair.odb: $(BUILD_DIR)/13_global_route.odb flow/global_route_repair.tcl flow/clock_procs.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,global_route_repair,13_repair)
+
+$(BUILD_DIR)/13_shift.odb: $(BUILD_DIR)/13_repair.odb flow/global_route_shift.tcl constraints/shift.sdc $(FLOW_COMMON)
+	$(call openroad_stage,global_route_shift,13_shift)
+
+$(BUILD_DIR)/14_route.odb: $(BUILD_DIR)/13_shift.odb flow/detail_route.tcl $(FLOW_COMMON)
 	$(call openroad_stage,detail_route,14_route)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/14_route.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
+# an ECO round on the routed database, timed on its own extraction
+$(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/14_route.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,eco,15_eco,ECO_MODE=func)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/15_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,final,15_final)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
@@ -127,8 +138,8 @@ signoff:
 	$(MAKE) route gds
 	signoff run signoff/busselton_mer.toml
 	$(MAKE) check-four-state check-scan-shift
-	python3 -B scripts/check_clocks.py --database $(BUILD_DIR)/final.odb --spef-slow $(BUILD_DIR)/final.spef \
-	  --spef-fast $(BUILD_DIR)/final.spef --threads 4 --build $(OWN_CHECKS)/clocks_final
+	python3 -B scripts/check_clocks.py --database $(BUILD_DIR)/final.odb --spef-slow $(BUILD_DIR)/final_slow.spef \
+	  --spef-fast $(BUILD_DIR)/final_fast.spef --threads 4 --build $(OWN_CHECKS)/clocks_final
 
 # own checks beside sign-off: unknowns after reset, the scan chains in shift, and the clock tree's windows
 OWN_CHECKS ?= build/own_checks

@@ -21,6 +21,44 @@ proc read_slow_corner {} {
   }
 }
 
+# wire parasitics for estimates: the platform's layer values, with the capacitance scaled as the sign-off
+# corners scale the extracted one (1.12 at the slow corner, 0.88 at the fast); resistance is left nominal.
+# Signals on Metal2 to Metal5, clock wires on Metal4 and Metal5 from the tree on.
+proc corner_wire_rc {corners {clock_layers {}}} {
+  global platform
+  set lines [split [read [open $platform/setRC.tcl]] "\n"]
+  foreach {corner factor} $corners {
+    set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line - command words]} continue
+      set kind [lindex $words 0]
+      if {$command eq "set_wire_rc"} { set words [lrange $words 1 end] }
+      if {$command eq "set_wire_rc" && $kind eq "-clock" && [llength $clock_layers]} continue
+      if {[dict exists $words -capacitance]} {
+        dict set words -capacitance [expr {[dict get $words -capacitance] * $factor}]
+      }
+      if {$command eq "set_wire_rc"} {
+        set_wire_rc $kind {*}$words {*}$scope
+      } else {
+        set_layer_rc {*}$words {*}$scope
+      }
+    }
+    if {[llength $clock_layers]} { set_wire_rc -clock -layers $clock_layers {*}$scope }
+  }
+  set_routing_layers -signal Metal2-Metal5
+}
+
+# the extracted SPEF for each corner, its capacitance unit scaled as for the wire estimates above
+proc write_corner_spefs {stem} {
+  set text [read [open $stem.spef]]
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" scaled]} { error "$stem.spef has no C_UNIT of 1 PF" }
+    set file [open ${stem}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+}
+
 proc read_stage {name} {
   global build
   read_db $build/$name.odb
@@ -45,9 +83,7 @@ proc read_built_stage {name {mode func} {wires placement}} {
   global build platform
   read_db $build/$name.odb
   read_both_corners
-  source $platform/setRC.tcl
-  set_routing_layers -signal Metal2-Metal5
-  set_wire_rc -clock -layers {Metal4 Metal5}
+  corner_wire_rc {slow 1.12 fast 0.88} {Metal4 Metal5}
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   estimate_parasitics -$wires

@@ -2,30 +2,15 @@ source flow/common.tcl
 read_db $build/9_place.odb
 read_both_corners
 read_sdc $build/9_place.sdc
-source $platform/setRC.tcl
-set_routing_layers -signal Metal2-Metal5
-set_wire_rc -clock -layers {Metal4 Metal5}
+corner_wire_rc {slow 1.12 fast 0.88} {Metal4 Metal5}
+source flow/clock_procs.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_advance 0.8
 set report [open $build/reports/clock_tree.txt w]
 
-# registers that feed and capture each SRAM, as the clock check counts them
-set banks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  set inputs [get_pins -quiet [lmap pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {string cat $name / $pin}]]
-  set pins [concat [get_fanin -to $inputs -startpoints_only -flat] \
-    [get_fanout -from [get_pins -quiet $name/A_DOUT*] -endpoints_only -flat]]
-  set registers {}
-  foreach pin $pins {
-    if {[catch {$pin instance} cell] || $cell eq "NULL" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-    dict set registers [get_full_name $cell] 1
-  }
-  dict set banks $name [list $inst [[$inst findITerm A_CLK] getNet] [dict keys $registers]]
-}
+set banks [sram_banks]
 
 # the SRAM clock pins come off the net, so that the tree is built for registers and gates alone
 foreach name [dict keys $banks] {
@@ -49,45 +34,6 @@ proc refresh {} {
   estimate_parasitics -placement
 }
 
-
-proc arrival {pin} {
-  list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
-}
-
-proc mean_arrival {pins} {
-  set slow 0.0
-  set fast 0.0
-  foreach pin $pins {
-    lassign [arrival $pin] late early
-    set slow [expr {$slow + $late}]
-    set fast [expr {$fast + $early}]
-  }
-  list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]
-}
-
-proc register_clock_pins {clock} {
-  get_pins -quiet [all_registers -clock $clock -clock_pins -edge_triggered] -filter "name == CLK"
-}
-
-proc clock_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  return $loads
-}
-
-proc sta_pin {iterm} {
-  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc clock_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} { lappend nets $net }
-  }
-  return $nets
-}
 
 # leaves wider than the Liberty's fanout limit of 8, split into groups of nearby loads
 set split 0
@@ -170,56 +116,24 @@ proc pad {net target} {
   }
 }
 
+# both trees: s_axi_aclk's port registers must lie within the port-skew bar of their mean as well
 set padded 0
-for {set round 0} {$round < 6} {incr round} {
-  set spans {}
-  set late {}
-  foreach pin [register_clock_pins clk] { lappend late [lindex [arrival $pin] 0] }
-  set target [percentile $late 0.9]
-  set before $padded
-  pad [[$block findBTerm clk] getNet] $target
-  puts [format "balance round %d: target %.3f ns, %d buffers" $round $target [expr {$padded - $before}]]
-  refresh
-  if {$padded == $before} break
+foreach clock {clk s_axi_aclk} {
+  for {set round 0} {$round < 6} {incr round} {
+    set spans {}
+    set late {}
+    foreach pin [register_clock_pins $clock] { lappend late [lindex [arrival $pin] 0] }
+    set target [percentile $late 0.9]
+    set before $padded
+    pad [[$block findBTerm $clock] getNet] $target
+    puts [format "%s balance round %d: target %.3f ns, %d buffers" $clock $round $target [expr {$padded - $before}]]
+    refresh
+    if {$padded == $before} break
+  }
 }
 
 # each SRAM hangs by a tap buffer on the ungated net whose arrival, with the tap and its wire, comes
 # nearest to its registers' mean less the advance; buffers at the pin make up what is left
-proc ungated_nets {root} {
-  set nets [list $root]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [clock_loads [lindex $nets $index]] {
-      set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-    }
-  }
-  return $nets
-}
-
-proc net_arrival {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return 0.0 }
-  lindex [arrival [sta_pin $driver]] 0
-}
-
-proc tap_choice {target pin_x pin_y bias} {
-  global tap_nets dbu
-  set best ""
-  set best_miss 1e9
-  foreach candidate $tap_nets {
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL" || [llength [clock_loads $candidate]] >= 8} continue
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) / 1000.0}]
-    set estimate [expr {[net_arrival $candidate] + 0.2 + 0.1 * $distance + $bias}]
-    set miss [expr {abs($estimate - $target) + 0.05 * $distance}]
-    if {$miss < $best_miss} { set best [list $candidate $estimate $x $y]; set best_miss $miss }
-  }
-  return $best
-}
-
 set taps {}
 set tap_nets [ungated_nets [[$block findBTerm clk] getNet]]
 foreach name [lsort [dict keys $banks]] {

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_built_stage 13_global_route
+read_built_stage 13_shift
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set arguments [list -droute_end_iter 64 -verbose 1 \

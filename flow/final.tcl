@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_built_stage 14_route
+read_built_stage 15_eco
 
 # plain fill only: decap cells break M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -14,10 +14,11 @@ write_sdc -no_timestamp $build/final.sdc
 
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/final.spef
+write_corner_spefs $build/final
 
 # the extraction reaches the timer only through the SPEF
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+read_spef -corner slow $build/final_slow.spef
+read_spef -corner fast $build/final_fast.spef
 report_figures final "extracted"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 3 > $build/reports/timing_final.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $build/reports/timing_final.txt

@@ -1,7 +1,6 @@
 source flow/common.tcl
 read_stage 7_global_place
-source $platform/setRC.tcl
-set_routing_layers -signal Metal2-Metal5
+corner_wire_rc {"" 1.12}
 
 # synthesis leaves one tie cell of each kind
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
@@ -13,7 +12,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 estimate_parasitics -placement
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -max_wire_length 400
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
@@ -22,7 +21,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
 # timing repair can leave a slow edge behind where it moved a driver
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -max_wire_length 400
 detailed_placement
 
 # supplies of the new tie cells and buffers

@@ -1,0 +1,88 @@
+source flow/common.tcl
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set input [expr {$mode eq "func" ? "14_route" : "15_eco"}]
+set output [expr {$mode eq "func" ? "15_eco" : "16_eco_shift"}]
+read_built_stage $input $mode
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set block [ord::get_db_block]
+
+# An ECO round on the routed database: timing is read from the layout's own extraction, at each corner's
+# capacitance scale, repaired, and only the nets whose pins changed are routed again.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/${output}_in.spef
+write_corner_spefs $build/${output}_in
+read_spef -corner slow $build/${output}_in_slow.spef
+read_spef -corner fast $build/${output}_in_fast.spef
+report_figures ${output}_start "extracted"
+
+# each signal net's pins, with their cells' masters and places, before the repair: a net whose record
+# changes is routed again
+proc net_records {} {
+  set records {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set records [$net getName] [lsort $pins]
+  }
+  return $records
+}
+set before [net_records]
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
+
+global_route -start_incremental
+# no buffer is removed here: a merged net's old global route misses its new pins (GRT-0703)
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+
+# only new and resized cells move: the rest stay where the router left them
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# the wires of every net whose pins, cells or places changed go, and the router lays them again
+set touched {}
+dict for {name pins} [net_records] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  dict set touched $name $net
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$output.rpt
+
+set arguments [list -droute_end_iter 64 -verbose 1 \
+  -output_drc $build/reports/route_drc_$output.rpt -drc_report_iter_step 10]
+detailed_route {*}$arguments
+for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/antennas_$output.txt]} {incr round} {
+  repair_antennas sg13g2_antennanp
+  detailed_route {*}$arguments
+}
+set markers [llength [regexp -all -inline {violation type} [read [open $build/reports/route_drc_$output.rpt]]]]
+set antennas [check_antennas -report_file $build/reports/antennas_$output.txt]
+global_connect
+write_stage $output
+
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/$output.spef
+write_corner_spefs $build/$output
+read_spef -corner slow $build/${output}_slow.spef
+read_spef -corner fast $build/${output}_fast.spef
+report_figures $output "extracted, [dict size $touched] nets rerouted, router violations $markers, antenna nets $antennas"
