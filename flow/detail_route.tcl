@@ -17,5 +17,10 @@ set antennas [check_antennas -report_file $build/reports/antennas_route.txt]
 report_design_area
 write_stage 14_route
 
+# the extraction for the ECO stage, after the database is written, since it drops the router's patches
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/14_route.spef
+write_corner_spefs $build/14_route
+
 estimate_parasitics -placement
 report_figures 14_route "router violations $markers, antenna nets $antennas"

@@ -6,13 +6,11 @@ read_built_stage $input $mode
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set block [ord::get_db_block]
 
-# An ECO round on the routed database: timing is read from the layout's own extraction, at each corner's
-# capacitance scale, repaired, and only the nets whose pins changed are routed again.
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/${output}_in.spef
-write_corner_spefs $build/${output}_in
-read_spef -corner slow $build/${output}_in_slow.spef
-read_spef -corner fast $build/${output}_in_fast.spef
+# An ECO round on the routed database: timing is read from the layout's own extraction, written by the
+# stage before (extraction here would drop the router's patches from the database that is edited), at each
+# corner's capacitance scale; it is repaired, and only the nets whose pins changed are routed again.
+read_spef -corner slow $build/${input}_slow.spef
+read_spef -corner fast $build/${input}_fast.spef
 report_figures ${output}_start "extracted"
 
 # each signal net's pins, with their cells' masters and places, before the repair: a net whose record
@@ -34,10 +32,19 @@ set before [net_records]
 set cells_before {}
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
 
+# fresh global routes, so that every net's route matches its pins again (the router's antenna diodes
+# added pins that the old routes miss, RSZ-0074), then the repair in incremental mode
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 100 -allow_congestion
 global_route -start_incremental
-# no buffer is removed here: a merged net's old global route misses its new pins (GRT-0703)
+# sizing and pin swaps only: a buffer removed leaves a merged net whose global route misses its new
+# pins (GRT-0703), and rebuffering from the global routes fails on nets with the router's antenna
+# diodes (RSZ-0074)
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering
 }
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
