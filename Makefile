@@ -92,7 +92,14 @@ $(BUILD_DIR)/14_route.odb: $(BUILD_DIR)/13_shift.odb flow/detail_route.tcl $(FLO
 $(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/14_route.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,eco,15_eco,ECO_MODE=func)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/15_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
+# a second round for the clock gates' and SRAM pins' long wires that the first leaves
+$(BUILD_DIR)/16_clock_eco.odb: $(BUILD_DIR)/15_eco.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,eco,16_clock_eco,ECO_MODE=clock)
+
+$(BUILD_DIR)/17_eco.odb: $(BUILD_DIR)/16_clock_eco.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,eco,17_eco,ECO_MODE=last)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/17_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,final,15_final)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
