@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, in the functional mode. Before the clock tree, clocks are ideal and hold is not judged. Area is the standard-cell area (macros, 6.763 mm2, apart). Each run's record names the commit of its inputs.
+One row for each run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, in the functional mode. Before the clock tree, clocks are ideal and hold is not judged. Area is the standard-cell area (macros, 6.763 mm2, apart). Each run's record names the commit of its inputs. From route_base_02 on, the flow's own figures carry the sign-off corners' capacitance scale (1.12 at slow, 0.88 at fast); earlier ones do not, which made them read about 0.75 ns better than sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,66 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - DRC and LVS clean, 1 antenna net
      - 924,722
+   * - route_base_02, global routes
+     - 0c4e25d
+     - repair on the global routes
+     - -0.291
+     - -0.44
+     - -0.027 slow, +0.007 fast
+     - 0
+     - not routed
+     - 1,034,239
+   * - route_base_02, routed
+     - 0c4e25d
+     - routed and extracted, before the ECO
+     - -0.078
+     - -0.148
+     - -1.029 slow, -0.363 fast
+     - 0
+     - 0 (router), 1 antenna net
+     - 1,035,235
+   * - route_base_02, first ECO round
+     - 2afde2f
+     - 15_eco, GDS
+     - +0.034
+     - 0.000
+     - +0.028 slow, +0.010 fast
+     - 0
+     - 0 (router), no antenna net
+     - 1,038,624
+   * - signoff_base_02
+     - 2afde2f
+     - full sign-off run
+     - +0.240
+     - 0.000
+     - -0.110 (1 or 2 endpoints)
+     - 0
+     - DRC and LVS clean, no antenna net
+     - 1,038,600
+   * - route_base_02, third ECO round
+     - 7e33d81
+     - 17_eco, GDS
+     - +0.063
+     - 0.000
+     - +0.038 slow, +0.025 fast
+     - 0
+     - 0 (router), no antenna net
+     - 1,051,641
+   * - route_base_03 (experiment)
+     - 0c4e25d and a floorplan change not in the repository
+     - routed and extracted; the ECO stopped
+     - -0.534
+     - -15.9
+     - -0.104 slow, -0.161 fast
+     - 0
+     - 0 (router), 1 antenna net
+     - 997,595
+   * - signoff_base_03
+     - 7e33d81
+     - full sign-off run
+     - +0.260
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - DRC and LVS clean, no antenna net
+     - 1,051,641

@@ -1,8 +1,15 @@
 name,figure,value
-busselton_mer,cell_area_um2,924722
+busselton_mer,bench_bin_interval_cycles,11
+busselton_mer,bench_cycles,224305
+busselton_mer,cell_area_um2,1.05164e+06
 busselton_mer,core_area_um2,1.49989e+07
 busselton_mer,die_area_um2,1.51367e+07
-busselton_mer,hold_slack_ns,-0.912031
+busselton_mer,excepted_endpoints,0
+busselton_mer,exceptions,6
+busselton_mer,hold_slack_ns,0.022469
 busselton_mer,period_ns,11.186
-busselton_mer,power_mw,21.1639
-busselton_mer,setup_slack_ns,-4.71391
+busselton_mer,power_mw,21.8033
+busselton_mer,setup_slack_ns,0.260459
+busselton_mer,synth_cells,31807
+busselton_mer,timed_endpoints,42706
+busselton_mer,wire_length_um,4.40672e+06
