@@ -1,7 +1,7 @@
 signoff_base_03: full sign-off of route_base_02 after its three ECO rounds
 ==========================================================================
 
-Inputs: route_base_02's final database and GDS after the rounds 15_eco, 16_clock_eco and 17_eco (flow of commit 7e33d81), `signoff run signoff/busselton_mer.toml -j 10 --record --out build/signoff_eco2`, 50 minutes. The pending list was still route_base_01's, so the two checks that now pass, slack and antenna, failed on their stale rows ("nothing fails under the pending row ...: remove the row"); the rows were removed after the run. The main figures are in runs/signoff.csv.
+Inputs: route_base_02's final database and GDS after the rounds 15_eco, 16_clock_eco and 17_eco (flow of commit 7e33d81), `signoff run signoff/busselton_mer.toml -j 10 --record --out build/signoff_eco2`, 50 minutes. The pending list was still route_base_01's, so the two checks that now pass, slack and antenna, failed on their stale rows ("nothing fails under the pending row ...: remove the row"); the rows were removed after the run. A partial run on the same database with the new pending list (`--only slack,antenna,clocks,electrical --out build/signoff_pendcheck`) then gave PASS for slack (36 of 36 items) and antenna and OPEN for electrical and clocks, with the same figures. The main figures are in runs/signoff.csv.
 
 ::
 
