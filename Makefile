@@ -92,14 +92,10 @@ $(BUILD_DIR)/14_route.odb: $(BUILD_DIR)/13_shift.odb flow/detail_route.tcl $(FLO
 $(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/14_route.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,eco,15_eco,ECO_MODE=func)
 
-# a second round for the clock gates' and SRAM pins' long wires that the first leaves
-$(BUILD_DIR)/16_clock_eco.odb: $(BUILD_DIR)/15_eco.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
-	$(call openroad_stage,eco,16_clock_eco,ECO_MODE=clock)
+$(BUILD_DIR)/16_eco.odb: $(BUILD_DIR)/15_eco.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call openroad_stage,eco,16_eco,ECO_MODE=last)
 
-$(BUILD_DIR)/17_eco.odb: $(BUILD_DIR)/16_clock_eco.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
-	$(call openroad_stage,eco,17_eco,ECO_MODE=last)
-
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/17_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/16_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,final,15_final)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
@@ -126,10 +122,14 @@ check-floorplan: $(BUILD_DIR)/7_legal.odb $(BUILD_DIR)/3_floorplan.odb
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+include flow/reduced.mk
+include flow/handoff.mk
+
 # the project's test: sign-off of the function, the flow through global placement with its
-# checks, and sign-off's early checks of constraints and placement on that database
+# checks, and sign-off's early checks of constraints and placement on that database, for the
+# base outline and then the reduced one
 .PHONY: test signoff-function signoff-early
-test: signoff-function ci signoff-early
+test: signoff-function ci signoff-early reduced-ci signoff-early-reduced
 
 signoff-function:
 	signoff lock
@@ -138,15 +138,30 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/7_legal.odb
 	signoff run signoff/busselton_mer.toml --early $(BUILD_DIR)/7_legal.odb
 
-# every stage again from a clean build folder, then the full sign-off run, which takes hours
-.PHONY: signoff
+# every stage of both outlines again from clean build folders, then the full sign-off runs and the own
+# checks; the reduced outline starts from the base's stitched database and runs beside the base
+BASE_THREADS ?= 9
+REDUCED_THREADS ?= 5
+.PHONY: signoff signoff-base signoff-reduced-threads
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) route gds
-	signoff run signoff/busselton_mer.toml
-	$(MAKE) check-four-state check-scan-shift
+	rm -rf $(REDUCED_DIR)
+	$(MAKE) THREADS=$(BASE_THREADS) $(BUILD_DIR)/7_global_place.odb
+	$(MAKE) -j 2 signoff-base signoff-reduced-threads
+
+signoff-reduced-threads:
+	$(MAKE) THREADS=$(REDUCED_THREADS) signoff-reduced
+
+signoff-base:
+	$(MAKE) THREADS=$(BASE_THREADS) route gds
+	openroad -python -exit scripts/added_cells.py $(BUILD_DIR)/2_scan.odb $(BUILD_DIR)/final.odb \
+	  > $(BUILD_DIR)/reports/added_cells.txt
+	status=0; \
+	signoff run signoff/busselton_mer.toml -j $(BASE_THREADS) --record || status=1; \
+	$(MAKE) check-four-state check-scan-shift || status=1; \
 	python3 -B scripts/check_clocks.py --database $(BUILD_DIR)/final.odb --spef-slow $(BUILD_DIR)/final_slow.spef \
-	  --spef-fast $(BUILD_DIR)/final_fast.spef --threads 4 --build $(OWN_CHECKS)/clocks_final
+	  --spef-fast $(BUILD_DIR)/final_fast.spef --threads 4 --build $(OWN_CHECKS)/clocks_final || status=1; \
+	exit $$status
 
 # own checks beside sign-off: unknowns after reset, the scan chains in shift, and the clock tree's windows
 OWN_CHECKS ?= build/own_checks

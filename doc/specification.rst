@@ -133,9 +133,9 @@ The estimates are kept as 16-bit I and Q with two fraction bits below the input 
 Interpolator and equalizer
 --------------------------
 
-The equalizer keeps each cell until its interpolation window is complete, that is until the pilot unit has processed carrier 3 (c + INTERP_TAPS/2), or carrier Nc-1 has arrived. Each cell of a symbol therefore leaves the equalizer a fixed number of carriers after it entered. The last cells of a symbol leave in the slots after carrier Nc-1, whether or not the next symbol has started.
+The equalizer holds every cell for 3 INTERP_TAPS/2 + 1 bins, which is 16 bins. A cell takes the columns of its interpolation window as the pilot-column history stands after the pilot unit has processed the 16th bin after the cell, or carrier Nc-1 if that comes first. Bins are counted as they arrive, so after a jump in carrier index that point lies more than 16 carriers above the cell. Every column up to c + INTERP_TAPS/2 then holds its estimate of the current symbol, and a column whose pilot comes later holds that of the previous symbol. The later columns matter where a tap takes the next segment's carrier-0 column inside a differential segment, or the column of carrier Nc-1. The cell takes that column's current estimate only if the column's pilot is one of the 16 bins after it. The hold is the same for every cell because the three cells of a column complete their windows at the same carrier, and the equalizer passes on one cell per slot. The last cells of a symbol leave in the slots after carrier Nc-1, whether or not the next symbol has started.
 
-The interpolator computes the channel estimate h for carrier k = 3c + f. For f = 0, h = e(c), or the nearest valid column's estimate where column c is not valid. For f = 1 and f = 2 it is the sum over taps t = 0 to INTERP_TAPS-1 of C(f-1, t) e(c - INTERP_TAPS/2 + 1 + t), with C the 10-bit signed coefficients in units of 1/256. A tap column that is not valid takes the nearest valid column. Below column 0 this is column 0, above the last column it is the last column, and inside a differential segment it is the nearer of that segment's carrier-0 column and the next segment's carrier-0 column (the lower one on a tie). INTERP_TAPS/2 multiplier pairs serve the taps, each pair used for two taps in the slot. INTERP_TAPS is 10, chosen at the first synthesis to bring the block nearest 32,000 cells (runs, first synthesis), and throughput does not depend on it.
+The interpolator computes the channel estimate h for carrier k = 3c + f. For f = 0, h = e(c), or the nearest valid column's estimate where column c is not valid. For f = 1 and f = 2 it is the sum over taps t = 0 to INTERP_TAPS-1 of C(f-1, t) e(c - INTERP_TAPS/2 + 1 + t), with C the 10-bit signed coefficients in units of 1/256. A tap column that is not valid takes the nearest valid column. Below column 0 this is column 0, above the last column it is the last column, and inside a differential segment it is the nearer of that segment's carrier-0 column and the next segment's carrier-0 column (the lower one on a tie). Every e() is the estimate that the cell took with its window. INTERP_TAPS/2 multiplier pairs serve the taps, each pair used for two taps in the slot. INTERP_TAPS is 10, chosen at the first synthesis to bring the block nearest 32,000 cells (runs, first synthesis), and throughput does not depend on it.
 
 The equalizer divides each cell by its estimate:
 
@@ -203,9 +203,41 @@ rst_n and s_axi_aresetn each reset their own domain through a reset synchronizer
 Clock plan
 ~~~~~~~~~~
 
-clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels, about 3 ns of insertion delay at the slow corner. Three rules shape it.
+clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels, about 3 ns of insertion delay at the slow corner. Four rules shape it.
 
-* Each SRAM clock pin arrives about 0.8 ns before the registers of its bank. The 2048x64 macro needs 0.82 to 1.06 ns of hold on A_ADDR, A_DIN and A_BM at the slow corner, while a register at the pins launches about 0.36 ns after its clock edge. The early SRAM clock turns a hold miss of about 0.76 ns into a small margin, and the read path (about 9.0 ns clock to output at the slow corner) gains the same 0.8 ns, which leaves about 1.8 ns of setup slack into the read register. Input setup keeps over 9 ns. The window is measured against the mean arrival of the registers that feed and capture each SRAM: 0.6 to 1.0 ns early at the slow corner, and 0.35 to 1.0 ns at the fast corner, where the inputs need 0.35 to 0.41 ns of hold.
+* Within each clock, the register clock pins arrive within 0.40 ns of one another at the fast corner and 0.80 ns at the slow corner, SRAM clock pins aside. Hold sets the fast figure. The shortest register-to-register path is a flop output wired straight to the next flop's D or SCD input. At the fast corner, with a 30 ps clock edge and a 4 fF load, sg13g2_sdfrbpq_1 switches 0.133 ns after its clock (0.126 ns with the 5% early derate) against a hold time of -0.094 ns, so such a path tolerates 0.126 + 0.094 - 0.05 = 0.17 ns of skew after the hold uncertainty. Hold repair may add one delay cell (sg13g2_dlygate4sd3_1, at least 0.24 ns at the fast corner) to a path between the extremes of the tree, which gives 0.41 ns, rounded down to 0.40 ns. The tree's delays at the slow corner are about twice those at the fast corner for the kit's buffers, so the same tree spreads about 0.80 ns there, which the slow corner's own hold tolerance (0.48 ns) and one delay cell also cover. Setup does not bind: timing repair after the tree works on propagated clocks, and 0.80 ns is 7% of the period.
+* Each SRAM clock pin arrives ahead of every register that feeds or captures the SRAM, by an advance within the window of the table below. Input hold sets the least advance. At the slow corner the 2048x64 and 1024x64 macros need 1.056 ns of hold on A_DIN and A_BM for a 0.23 ns clock edge at the macro (the 150 ps sign-off limit at typical, scaled by the kit's buffers) and the 72 ps edge that a register at the pins gives through the 20 um halo. That register's output follows its clock by at least 0.317 ns, or 0.301 ns derated, so the least advance is 1.056 + 0.05 - 0.301 = 0.81 ns. The 1024x16 and 256x16 macros are limited by 0.978 ns of hold on A_ADDR instead. At the fast corner the same terms are 0.406 ns of hold (0.392 ns on the smaller macros) for a 0.10 ns clock edge, against a launch of 0.135 ns. Read hold sets the greatest advance, which is 0.95 times the SRAM's least clock to output, less the read register's hold time (-0.18 ns at slow, -0.08 ns at fast) and the hold uncertainty. The 256x16 at the fast corner, with 1.81 ns clock to output, has the narrowest window. No other SRAM path limits the advance. The read path (9.09 ns clock to output for the 2048x64 at the slow corner, 9.55 ns derated) keeps 0.96 ns of setup slack into the read register with no advance and gains the advance on top, and input setup keeps over 9.8 ns.
+
+  .. list-table:: SRAM clock advance over each register at its pins (ns)
+     :header-rows: 1
+
+     * - Macro
+       - Slow, least
+       - Slow, greatest
+       - Fast, least
+       - Fast, greatest
+     * - 2048x64
+       - 0.81
+       - 8.59
+       - 0.33
+       - 3.17
+     * - 1024x64
+       - 0.81
+       - 6.96
+       - 0.33
+       - 2.54
+     * - 1024x16
+       - 0.72
+       - 6.81
+       - 0.32
+       - 2.49
+     * - 256x16
+       - 0.72
+       - 4.79
+       - 0.32
+       - 1.75
+
+  The window is in arrivals without derates. The 5% derates that sign-off puts on the clock branches below the point that an SRAM shares with its registers are left to hold repair. The tree aims each SRAM clock 1.2 ns ahead of the mean arrival of its registers at the slow corner. Tree delay at the fast corner is about 0.4 times that at slow for the kit's buffers, which gives about 0.48 ns there, so both least advances hold for registers that arrive up to 0.39 ns (slow) and 0.15 ns (fast) before their bank's mean.
 * s_axi_aclk's tree serves only the north band, a few hundred registers. It is built to clk's latency by a delay at its root, sized after clk's tree, so that its registers arrive within 0.3 ns of clk's mean arrival at every corner. Without it, every crossing bit from s_axi_aclk to clk would miss hold by about 2.4 ns at the slow corner.
 * The constraints add 0.5 ns of uncertainty between clk and s_axi_aclk, in both directions and for setup and hold, on top of the 0.34 ns and 50 ps of the specification. That is the pin skew that the block tolerates from the chip's divider and tree (see the integration notes).
 
@@ -271,6 +303,43 @@ Each channel holds a register at every macro pin that faces it (address, data, m
      - 104 um
 
 The height that the 1.4 aspect leaves beyond these minima is shared among the channels in proportion. The scripts in flow/ compute every coordinate from the core size and find the macros by instance path, so the same scripts serve both outlines. The pins are placed by the same rules in both: the fe_ group at the north end of the west edge and the dm_ group at its south end, in the interface's order; clocks, AXI4-Lite and irq on the north edge and resets and scan on the south edge, all within 1.95 mm of the west corner, the western two thirds of the reduced outline's edges.
+
+Reduced outline
+~~~~~~~~~~~~~~~
+
+The reduced outline is cut from the base outline's database after scan stitching. Its netlist and scan chain order are the base's, changed later only by buffering and sizing, and every west, north and south pin keeps the base's layer, shape and position. The core keeps the base's height, and its east edge moves in until the scan-inserted cells and the macros fill 56% of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base outline
+     - Reduced outline
+   * - Die
+     - 3290.40 x 4600.26 um
+     - 2940.00 x 4600.26 um
+   * - Core
+     - 3271.20 x 4585.14 um
+     - 2920.80 x 4585.14 um
+   * - Starting utilization
+     - 50%
+     - 56%
+   * - West stripe
+     - 817.8 um
+     - 467.4 um
+   * - TopMetal1 straps, VDD and VSS
+     - 43 and 44
+     - 38 and 39
+
+The other items are sized as in the base outline, by the same rules:
+
+* The macro array keeps its rows, columns, orientations and gaps. It stays flush with the east core edge, so it moves 350.4 um west with that edge.
+* The channel heights follow from the core height alone, so they are the base's (731.2, 424.8 and 260.4 um).
+* The west stripe gives up the whole 350.4 um. The 467.4 um that remain still exceed the 288 um that channel 1's bus needs to turn north or south.
+* The grid is generated again on the new rows. The TopMetal1 straps keep their pitch and offset from the west core edge, so the reduced outline has the base's straps less the five easternmost pairs. The Metal5 straps of each macro are placed relative to the macro and move with it.
+* The clock trees are built again on the new placement, to the same fanout limit, SRAM clock advance and s_axi_aclk offset. Their trunks still start at the base's clock pins and run down the stripe, which is now 350.4 um narrower, while the runs east along the channels keep their length.
+
+No pin lies on the east edge. The north and south pins end within 1.95 mm of the west corner, inside the western two thirds (1.96 mm) of the reduced edges.
 
 Power grid
 ----------

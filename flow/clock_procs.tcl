@@ -72,6 +72,19 @@ proc ungated_nets {root} {
   return $nets
 }
 
+# an SRAM's tap: the first buffer above its clock pin that is neither a pin delay, a tuning buffer nor
+# the buffer beside the pin
+proc sram_tap {name} {
+  set net [[[ord::get_db_block] findInst $name] findITerm A_CLK]
+  set net [$net getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match {clock_tap_delay_*} [$driver getName]] && ![string match {clock_tune_*} [$driver getName]]
+        && ![string match {clock_sram_pin_*} [$driver getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 proc net_arrival {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { return 0.0 }
@@ -86,7 +99,7 @@ proc tap_choice {target pin_x pin_y bias} {
     set driver [$candidate getFirstOutput]
     if {$driver eq "NULL" || [llength [clock_loads $candidate]] >= 8} continue
     # another SRAM's tap or pin delay serves that SRAM alone
-    if {[string match clock_t* [[$driver getInst] getName]]} continue
+    if {[string match {clock_[ts]*} [[$driver getInst] getName]]} continue
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) / 1000.0}]
     set estimate [expr {[net_arrival $candidate] + 0.2 + 0.1 * $distance + $bias}]

@@ -12,12 +12,37 @@ file mkdir $build/reports
 set macro_sizes {2048x64 1024x64 1024x16 256x16}
 set macro_lefs [lmap size $macro_sizes {string cat $kit/sg13g2_sram/lef/RM_IHPSG13_1P_ $size _c2_bm_bist.lef}]
 
+# The SRAM pins' own slew limit (0.595 ns at slow) was broken after routing where placement repair had met
+# it on estimates (buf_1 drivers of byte-mask pins, runs/route_base_02.rst). The flow reads a run-time
+# copy of each macro's Liberty whose pin limits are two thirds of the kit's, so that every repair keeps
+# that margin; sign-off reads the kit's own views.
+proc sram_liberty {size corner} {
+  global kit build
+  set name RM_IHPSG13_1P_${size}_c2_bm_bist_${corner}.lib
+  set copy $build/liberty/$name
+  if {![file exists $copy]} {
+    file mkdir $build/liberty
+    set lines {}
+    foreach line [split [read [open $kit/sg13g2_sram/lib/$name]] "\n"] {
+      if {[regexp {^(\s*max_transition\s*:\s*)"?([0-9.]+)"?\s*;} $line - head value]} {
+        set line [format {%s"%.4f" ;} $head [expr {$value * 2.0 / 3.0}]]
+      }
+      lappend lines $line
+    }
+    set file [open $copy.[pid] w]
+    puts -nonewline $file [join $lines "\n"]
+    close $file
+    file rename -force $copy.[pid] $copy
+  }
+  return $copy
+}
+
 # slow corner only: placement repair closes setup, hold waits for the tree
 proc read_slow_corner {} {
   global kit macro_sizes
   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   foreach size $macro_sizes {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty [sram_liberty $size slow_1p08V_125C]
   }
 }
 
@@ -74,8 +99,8 @@ proc read_both_corners {} {
   read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   foreach size $macro_sizes {
-    read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+    read_liberty -corner slow [sram_liberty $size slow_1p08V_125C]
+    read_liberty -corner fast [sram_liberty $size fast_1p32V_m55C]
   }
 }
 

@@ -7,7 +7,7 @@ source flow/clock_procs.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_advance 0.8
+set sram_advance 1.2
 set report [open $build/reports/clock_tree.txt w]
 
 set banks [sram_banks]
@@ -17,11 +17,30 @@ foreach name [dict keys $banks] {
   [[lindex [dict get $banks $name] 0] findITerm A_CLK] disconnect
 }
 
-# one tree a clock with the gates as plain sinks: with insertion delays the builder puts the gates on a
-# macro tree of their own and pads the registers to it
+# each clock gate moves to the register nearest its registers' centre, so that its subtree starts among
+# its loads and not where the enable logic pulled it
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set loads [clock_loads [[$inst getFirstOutput] getNet]]
+  if {![llength $loads]} continue
+  set points [lmap iterm $loads {lrange [[$iterm getInst] getLocation] 0 1}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+  set nearest [lindex [lsort -real -index 0 [lmap point $points {
+    list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point}]] 0]
+  $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+  incr moved
+}
+puts "moved $moved clock gates to their registers"
+detailed_placement
+
+# one tree a clock: the builder builds a subtree under each gate and balances it against the rest with the
+# gate's insertion delay, which left a third of the balance buffers and half the skew of a build with the
+# gates as plain sinks (runs/cts_base_02.rst)
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 200 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-  -no_insertion_delay -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 detailed_placement
 
 set ::clock_tree_built 1
@@ -148,6 +167,12 @@ foreach name [lsort [dict keys $banks]] {
   estimate_parasitics -placement
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pin $clock_pin] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $tap -net_name ${tap}_net
+  # a far pin gets a second buffer beside it, so that the macro's clock edge stays sharp after routing
+  if {abs($x - $pin_x) + abs($y - $pin_y) > 250 * $dbu} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pin $clock_pin] \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name clock_sram_pin_[string map {. _} $name] -net_name clock_sram_pin_net_[string map {. _} $name]
+  }
   dict set taps $name [list $target $pin_x $pin_y $estimate]
 }
 refresh
@@ -160,7 +185,7 @@ foreach name [dict keys $taps] {
   if {$late < 0.1} continue
   set bias [expr {[lindex [arrival [sta_pin $clock_pin]] 0] - $estimate}]
   lassign [tap_choice $target $pin_x $pin_y $bias] best estimate x y
-  set tap [[[$clock_pin getNet] getFirstOutput] getInst]
+  set tap [sram_tap $name]
   [$tap findITerm A] disconnect
   [$tap findITerm A] connect $best
   $tap setLocation $x $y

@@ -1,10 +1,9 @@
 source flow/common.tcl
-# func: the first round on the routed database; clock: the clock gates' and SRAM pins' long wires
-# buffered, then timing repaired as in func; last: a round as func on what the clock round rerouted;
+# func: the first round on the routed database; last: a second round on what the first rerouted;
 # shift: the chains' hold, not in the flow's chain
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-set input [dict get {func 14_route clock 15_eco last 16_clock_eco shift 17_eco} $mode]
-set output [dict get {func 15_eco clock 16_clock_eco last 17_eco shift 18_eco_shift} $mode]
+set input [dict get {func 14_route last 15_eco shift 16_eco} $mode]
+set output [dict get {func 15_eco last 16_eco shift 17_eco_shift} $mode]
 read_built_stage $input [expr {$mode eq "shift" ? "shift" : "func"}]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set block [ord::get_db_block]
@@ -35,71 +34,6 @@ set before [net_records]
 set cells_before {}
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
 
-# A clock gate (sg13g2_slgcp_1, the kit's only size) whose gated tree's root the tree builder put far from
-# it drives the whole wire to that root: routed, such gates gave slews of 1 to 2.2 ns and registers
-# 2 ns late (runs/route_base_02.rst). Each gate whose farthest load is more than 60 um away gets a
-# buf_8 beside it, which takes over the wire.
-if {$mode eq "clock"} {
-  set dbu [$block getDbUnitsPerMicron]
-  set buffered 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set gclk [$inst findITerm GCLK]
-    set net [$gclk getNet]
-    if {$net eq "NULL"} continue
-    lassign [$gclk getAvgXY] - x y
-    set farthest 0
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $gclk} continue
-      lassign [$iterm getAvgXY] - load_x load_y
-      set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
-    }
-    if {$farthest <= 60 * $dbu} continue
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_gate_drive_$buffered -net_name clock_gate_drive_net_$buffered
-    incr buffered
-  }
-  puts "ECO: $buffered clock gates buffered"
-
-  # SRAM pins far from the cell on their net's other end: the macros' limits (0.595 ns of slew at slow,
-  # 64 fF on an output) are tighter than the cells', and sign-off found long wires at A_CLK, A_DIN,
-  # A_BM and A_DOUT pins (runs/route_base_02.rst). A buffer beside the pin takes the wire: an input
-  # pin gets its own (buf_8 for the clock, buf_2 otherwise), an output's buffer drives the whole net.
-  set pinned 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} continue
-      if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-      # an input is measured to its driver, an output to its farthest load
-      lassign [$iterm getAvgXY] - x y
-      set farthest 0
-      foreach other [expr {[$iterm isOutputSignal] ? [$net getITerms] : [list $driver]}] {
-        if {$other eq $iterm} continue
-        lassign [$other getAvgXY] - other_x other_y
-        set farthest [expr {max($farthest, abs($other_x - $x) + abs($other_y - $y))}]
-      }
-      if {$farthest <= 150 * $dbu} continue
-      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {[$iterm isOutputSignal]} {
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
-          -buffer_name sram_pin_drive_$pinned -net_name sram_pin_drive_net_$pinned
-      } else {
-        set cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
-        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-          -buffer_name sram_pin_drive_$pinned -net_name sram_pin_drive_net_$pinned
-      }
-      incr pinned
-    }
-  }
-  puts "ECO: $pinned SRAM pins buffered"
-}
-
 # fresh global routes, so that every net's route matches its pins again (the router's antenna diodes
 # added pins that the old routes miss, RSZ-0074), then the repair in incremental mode
 set_global_routing_layer_adjustment Metal2 0.4
@@ -112,6 +46,7 @@ global_route -start_incremental
 # pins (GRT-0703), and rebuffering from the global routes fails on nets with the router's antenna
 # diodes (RSZ-0074)
 if {$mode ne "shift"} {
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering
 }
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0

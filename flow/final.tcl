@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_built_stage 17_eco
+read_built_stage 16_eco
 
 # plain fill only: decap cells break M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

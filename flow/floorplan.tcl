@@ -1,8 +1,38 @@
 source flow/common.tcl
-read_stage 2_scan
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# the reduced outline starts from the base's database after scan stitching: its netlist and chains are
+# kept, and placement, rows, tracks, keep-outs, pins and grid go, to be redone on the narrower core
+if {$outline eq "reduced"} {
+  set base $::env(BASE_DIR)
+  read_db $base/7_global_place.odb
+  read_slow_corner
+  read_sdc $base/7_global_place.sdc
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set base_core_height [expr {[[$block getCoreArea] dy] / double($dbu)}]
+
+  foreach inst [$block getInsts] { $inst setPlacementStatus NONE }
+  foreach row [$block getRows] { odb::dbRow_destroy $row }
+  foreach grid [$block getTrackGrids] { odb::dbTrackGrid_destroy $grid }
+  foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+  }
+  foreach rule [$block getGlobalConnects] { odb::dbGlobalConnect_destroy $rule }
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach bterm [$net getBTerms] { odb::dbBTerm_destroy $bterm }
+    odb::dbNet_destroy $net
+  }
+
+  # the base's synthesized netlist and chain order stand for this outline's own
+  file copy -force $base/1_synth.v $build/1_synth.v
+  file copy -force $base/reports/scan_chains.txt $build/reports/scan_chains.txt
+} else {
+  read_stage 2_scan
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+}
 
 # starting area: the scan-inserted cells and the macros, before any repair buffer
 set cell_area 0.0
@@ -23,6 +53,7 @@ set site_width 0.48
 set utilization [dict get $settings utilization $outline]
 set base_area [expr {($cell_area + $macro_area) / [dict get $settings utilization base]}]
 set core_height [expr {ceil(sqrt($base_area * [dict get $settings aspect]) / $row_height) * $row_height}]
+if {$outline eq "reduced"} { set core_height $base_core_height }
 set core_width [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
 
 lassign [dict get $settings core_margin_um] margin_x margin_y

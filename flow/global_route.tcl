@@ -37,9 +37,9 @@ if {$overflow} {
 # late one loses the tree stage's pin delays or moves its tap up the tree, and the s_axi_aclk root chain
 # gains or loses buffers. A buffer's step is measured on the balance buffers already in the tree. The result
 # is measured again after the repair below.
-set sram_target 0.8
-set sram_window {0.65 0.95}
-set sram_fast_floor 0.42
+set sram_target 1.2
+set sram_window {1.05 1.5}
+set sram_fast_floor 0.45
 set report [open $build/reports/clock_tune.txt w]
 
 proc refresh_routes {} {
@@ -152,7 +152,7 @@ foreach name [lsort [dict keys $banks]] {
     }
     set action "late, $removed pin delays removed"
     if {$slow < [lindex $sram_window 0]} {
-      set tap [[[$clock_pin getNet] getFirstOutput] getInst]
+      set tap [sram_tap $name]
       set tap_input [[$tap findITerm A] getNet]
       set pin_arrival [expr {[lindex [arrival [sta_pin $clock_pin]] 0] - $removed * [lindex $tap_step 0]}]
       lassign [$tap getLocation] tap_x tap_y

@@ -68,14 +68,9 @@ foreach rows_facing $facing bits $bus_bits {
   lappend facing_pins $pins
 }
 
-# north band: the small macros stand on the pilot history and overhang row 1, logic rows above them
-set north [dict get $settings north_macros]
-set table [macro [lindex [dict get $north macros] 0]]
-set history [macro [lindex [dict get [lindex $rows 0] macros] 0]]
-set row_1_height [height [macro [lindex [dict get [lindex $rows 0] macros] 1]]]
-set overhang [expr {max(0, [height $history] + $halo + [height $table] - $row_1_height)}]
-set north_minimum [expr {$overhang + $halo + [dict get $settings north_logic_um]}]
-
+# north band: row 1 stands a halo below the core edge, so that no logic lies north of the array and no
+# clock leaf spans a macro; the pilot history hangs from the row's top edge over a pocket of channel 1
+set north_minimum $halo
 set needed [expr {$array_height + 2 * $pair_gap + [tcl::mathop::+ {*}$minimum] + $north_minimum}]
 set spare [expr {$core_uy - $core_ly - $needed}]
 if {$spare < 0} { error [format "the macro array needs %.1f um more core height" [expr {-$spare}]] }
@@ -104,20 +99,26 @@ puts $report [format "north band: minimum %.1f um" $north_minimum]
 
 for {set index 0} {$index < [llength $rows]} {incr index} {
   set row [lindex $rows $index]
-  set y [snap $row_y($index) $row_height]
+  set tallest [tcl::mathfunc::max {*}[lmap path [dict get $row macros] {height [macro $path]}]]
   set column 0
   foreach path [dict get $row macros] {
+    set drop [expr {floor(($tallest - [height [macro $path]]) / $row_height + 1e-9) * $row_height}]
+    set y [expr {[snap $row_y($index) $row_height] + $drop}]
     place_macro -macro_name [[macro $path] getName] -location [list $column_x($column) $y] \
       -orientation [dict get $row orient] -exact
     incr column
   }
 }
 
-# the table store and the previous-cell store stand on the pilot history, pins facing north
-set x $column_x(0)
-set y [snap_up [expr {[[$history getBBox] yMax] / double($dbu) + $halo}] $row_height]
-foreach path [dict get $north macros] {
-  place_macro -macro_name [[macro $path] getName] -location [list $x $y] -orientation [dict get $north orient] -exact
+# the table store and the previous-cell store fill the open column of row 2, top edges level with the
+# row's and pins facing channel 1
+set slot [dict get $settings slot_macros]
+set slot_row [dict get $slot row]
+set slot_top [expr {[[[macro [lindex [dict get [lindex $rows $slot_row] macros] 0]] getBBox] yMax] / double($dbu)}]
+set x $column_x([dict get $slot column])
+foreach path [dict get $slot macros] {
+  set y [expr {floor(($slot_top - [height [macro $path]]) / $row_height + 1e-9) * $row_height}]
+  place_macro -macro_name [[macro $path] getName] -location [list $x $y] -orientation [dict get $slot orient] -exact
   set x [expr {$x + [width [macro $path]] + $column_gap}]
 }
 
@@ -146,5 +147,23 @@ foreach pair {{1 2} {3 4}} {
   set gap_uy [[[macro $top] getBBox] yMin]
   odb::dbBlockage_create $block [expr {round(($column_x(0) - $halo) * $dbu)}] $gap_ly [$core xMax] $gap_uy
 }
+
+# the slot's pocket below the two stores is kept from the global placer only, so that repair and the
+# legalizer can still put a buffer there on a long wire across the array
+set slot_bottom [expr {round(($slot_top - [height [macro [lindex [dict get [lindex $rows $slot_row] macros] 0]]]) * $dbu)}]
+set pocket_top [tcl::mathfunc::min {*}[lmap path [dict get $slot macros] {[[macro $path] getBBox] yMin}]]
+set pocket [odb::dbBlockage_create $block [expr {round(($column_x([dict get $slot column]) - $halo) * $dbu)}] $slot_bottom \
+  [$core xMax] [expr {$pocket_top - $margin}]]
+$pocket setSoft
+
+# west stripe: the widest channel's bus turns north or south here, on Metal2 and Metal4 at half their tracks,
+# beside the logic of the west pins; the reduced outline gives up this width
+set stripe [expr {$column_x(0) - $halo - [$core xMin] / double($dbu)}]
+set stripe_needed [expr {[tcl::mathfunc::max {*}$bus_bits] * 0.48 / (2 * 0.5)}]
+set report [open $build/reports/macros.txt a]
+puts $report [format "west stripe: %.1f um wide (bus tracks need %.1f um), %.2f mm2" $stripe $stripe_needed \
+  [expr {$stripe * ($core_uy - $core_ly) / 1e6}]]
+close $report
+if {$stripe < $stripe_needed} { error [format "the west stripe is %.1f um wide, under the %.1f um its bus needs" $stripe $stripe_needed] }
 
 write_stage 4_macros

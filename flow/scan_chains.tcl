@@ -98,6 +98,10 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   if {![llength $loads] && ![llength [$tied getBTerms]]} {
     foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
     odb::dbNet_destroy $tied
+  } else {
+    # the tie still drives other pins: its net gives up the port's name, which a netlist would
+    # otherwise join with the chain's last output
+    $tied rename "scan_out_tie_$index"
   }
   $port connect $previous
 }

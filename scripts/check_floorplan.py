@@ -82,7 +82,7 @@ def check_macros(block, settings):
     core = box_um(block, block.getCoreArea())
     halo = settings["halo_um"]
     macros = {path_name(i.getName()): i for i in block.getInsts() if i.getMaster().isBlock()}
-    listed = [m for row in settings["rows"] for m in row["macros"]] + settings["north_macros"]["macros"]
+    listed = [m for row in settings["rows"] for m in row["macros"]] + settings["slot_macros"]["macros"]
     for name in sorted(set(macros) - set(listed)):
         fail(f"macro {name} is not in the floorplan")
     for name in listed:
@@ -117,8 +117,9 @@ def check_macros(block, settings):
             if macros[name].getOrient() != row["orient"]:
                 fail(f"macro {name} in row {number} is {macros[name].getOrient()}, not {row['orient']}")
         base = boxes[members[0]][1]
-        if any(abs(boxes[m][1] - base) > 1e-3 for m in members):
-            fail(f"row {number} is not aligned")
+        top = boxes[members[0]][3]
+        if any(abs(boxes[m][1] - base) > 1e-3 for m in members) and any(abs(boxes[m][3] - top) > ROW_HEIGHT for m in members):
+            fail(f"row {number} is aligned on neither edge")
         bottoms.append(base)
         for west, east in zip(members, members[1:]):
             if boxes[west][2] > boxes[east][0]:
@@ -153,13 +154,19 @@ def check_macros(block, settings):
     if [row["orient"] for row in rows] != expected:
         fail(f"row orientations {[row['orient'] for row in rows]} do not face the channels")
 
-    # small macros in the north band, standing on the pilot history
-    history = boxes[rows[0]["macros"][0]]
-    for name in settings["north_macros"]["macros"]:
-        if macros[name].getOrient() != settings["north_macros"]["orient"]:
-            fail(f"macro {name} is {macros[name].getOrient()}, not {settings['north_macros']['orient']}")
-        if boxes[name][1] < history[3] + halo - 1e-3:
-            fail(f"macro {name} is not in the north band above the pilot history")
+    # no logic band north of the array
+    if core[3] - tops[0] > halo + ROW_HEIGHT:
+        fail(f"row 1 ends {core[3] - tops[0]:.1f} um below the core edge, more than the halo")
+
+    # the small macros in row 2's open column, top edges level with the row's
+    slot = settings["slot_macros"]
+    row = rows[slot["row"]]
+    west = boxes[row["macros"][-1]][2]
+    for name in slot["macros"]:
+        if macros[name].getOrient() != slot["orient"]:
+            fail(f"macro {name} is {macros[name].getOrient()}, not {slot['orient']}")
+        if boxes[name][0] < west or boxes[name][1] < lowest[slot["row"]] - 1e-3 or abs(boxes[name][3] - tops[slot["row"]]) > ROW_HEIGHT:
+            fail(f"macro {name} is not in the open column of row {slot['row'] + 1} with its top edge level")
     return macros
 
 
@@ -338,7 +345,7 @@ def main():
 
     check_outline(block, start, settings, args.outline)
     macros = check_macros(block, settings)
-    if len(macros) == sum(len(r["macros"]) for r in settings["rows"]) + len(settings["north_macros"]["macros"]):
+    if len(macros) == sum(len(r["macros"]) for r in settings["rows"]) + len(settings["slot_macros"]["macros"]):
         check_keepouts(block, settings, macros)
     check_pins(block, settings)
     check_layers(block, settings)
