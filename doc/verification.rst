@@ -6,7 +6,7 @@ The block's function is checked by one self-checking testbench, ``tb_busselton_m
 Model and test data
 -------------------
 
-``model/busselton_mer_model.py`` holds a transmitter and a receiver. The transmitter maps random QPSK, 16QAM, 64QAM or DQPSK cells per layer, delays data carrier j of each segment by I m(j) symbols, interleaves across the segments of each group, rotates and randomizes as the exact inverse of the deinterleaver address in the specification, and adds scattered and continual pilots from the PRBS, TMCC and AC carriers as DBPSK, a complex channel gain and Gaussian noise on the data cells. The channel is flat except in the edges and mode3_differential runs, which have a second path of 0.35 at a delay of 40 samples, so that neighbouring pilot columns differ by about 5% and each interpolation tap has its own effect on the cells. In those two runs the symbols whose number modulo 8 is 1, 3, 4 or 6 are also sent at 7/8 of the amplitude (each part multiplied by 7 and shifted right by 3), so that every column differs from its value one symbol and four symbols before, and an estimate taken before or after its time shows in the cells. The receiver follows the specification: classification and counts, pilot columns with smoothing, nearest-valid interpolation over INTERP_TAPS = 10 taps with the reset or the written coefficients and with each column as it stands when the cell's window is complete, equalization, TMCC demodulation from 4-bit previous cells, majority vote, frame sync, parity and information fields, parameters in use with switching and hold, MER per layer and per carrier, and the frequency and time deinterleavers with restart.
+``model/busselton_mer_model.py`` holds a transmitter and a receiver. The transmitter maps random QPSK, 16QAM, 64QAM or DQPSK cells per layer, delays data carrier j of each segment by I m(j) symbols, interleaves across the segments of each group, rotates and randomizes as the exact inverse of the deinterleaver address in the specification, and adds scattered and continual pilots from the PRBS, TMCC and AC carriers as DBPSK, a complex channel gain and Gaussian noise on the data cells. The channel is flat except in the edges and mode3_differential runs, which have a second path of 0.35 at a delay of 40 samples, so that neighbouring pilot columns differ by about 5% and each interpolation tap has its own effect on the cells. In those two runs the symbols whose number modulo 8 is 1, 3, 4 or 6 are also sent at 7/8 of the amplitude (each part multiplied by 7 and shifted right by 3), so that every column differs from its value one symbol and four symbols before, and an estimate taken before or after its time shows in the cells. The receiver follows the specification: classification and counts, pilot columns with smoothing, nearest-valid interpolation over INTERP_TAPS = 10 taps with the reset or the written coefficients and with each column as it stands when the cell takes its window (specification, Interpolator and equalizer), equalization, TMCC demodulation from 4-bit previous cells, majority vote, frame sync, parity and information fields, parameters in use with switching and hold, MER per layer and per carrier, and the frequency and time deinterleavers with restart.
 
 ``python3 model/generate_cases.py`` rewrites ``tests/cases/`` from fixed seeds, one folder per run, in about 3 s. ``python3 model/self_test.py`` checks the model itself: the address map is a permutation of every group, deinterleaving returns the transmitted cells, the total delay is 95 I, and TMCC frames pass the parity check and fail it with any bit flipped.
 
@@ -28,7 +28,7 @@ Model and test data
    * - table0.hex, table1.hex
      - Table store images (randomization table and special-carrier list) for the first load and the reload
    * - dm.hex
-     - Expected dm_ cells, dm_mod and dm_frame of each checked output symbol, with (-128, -128) for a cell that is not judged
+     - Expected dm_ cells, dm_mod and dm_frame of each checked output symbol, with (-128, -128) for a cell that its symbol did not write
    * - carrier.hex
      - Bounds of the per-carrier error sums of the first window
 
@@ -72,9 +72,9 @@ Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns
      - Per-carrier sums at carriers 0 to 23, Nc-24 to Nc-1, 12 carriers each side of both differential segments and 24 carriers after each jump. MER of layers A and C, none in layer B. STATUS DQPSK bit. dm_ cells of the differential segment 1. CLASS_COUNT. COEFFICIENT read back. AC_BITS of position 6, which differ from those at ``TMCC_SHIFT`` 8 in three bits because previous cells quantize to zero.
      - R4 with taps reaching four columns past the valid range. Mode 2. Partial-reception group. Written coefficients and a channel that is not flat.
    * - mode3_differential
-     - Mode 3, all 13 segments DQPSK, 4 full symbols then 18 sparse symbols of position 0, one TMCC symbol with a 10 to 10 tie and one with 9 of 20 carriers inverted. Two-path channel, faded symbols and the edges run's coefficients, so that every cell depends on which carrier-0 column each tap takes. The AC2 carrier 4190 is skipped in symbol 3, a jump just below the selected segment.
-     - CLASS_COUNT with the 626-entry list (4,992 data, 14 CP, 260 TMCC, 104 AC1, 247 AC2). AC_BITS of position 12, which use the highest of the 364 previous-cell places. dm_ cells of symbols 1 to 3. Frame sync through a tie (counted as 0) and a minority, FRAME_LOCKED, FRAME_SYMBOL, LOCK_CHANGE. STATUS.SP_LOCKED low, because no coherent carrier is sent.
-     - R3. Mode 3. TMCC majority.
+     - Mode 3, all 13 segments DQPSK, 4 full symbols then 18 sparse symbols of position 0, one TMCC symbol with a 10 to 10 tie and one with 9 of 20 carriers inverted. Two-path channel, faded symbols and the edges run's coefficients, so that every cell depends on which carrier-0 column each tap takes. The AC2 carrier 4190 is skipped in symbol 3, a jump just below the selected segment. Carriers 1281 to 1283 and 5608 to 5612 are skipped in symbols 1 and 3, which brings the pilots at carrier 1296 and Nc-1 within the 16 bins after cells 1277, 5595 and 5598, whose cells reach the selected segment.
+     - CLASS_COUNT with the 626-entry list (4,992 data, 14 CP, 260 TMCC, 104 AC1, 247 AC2). AC_BITS of position 12, which use the highest of the 364 previous-cell places. Every dm_ cell of symbols 1 to 3. Frame sync through a tie (counted as 0) and a minority, FRAME_LOCKED, FRAME_SYMBOL, LOCK_CHANGE. STATUS.SP_LOCKED low, because no coherent carrier is sent.
+     - R3. Mode 3. TMCC majority. The time at which a cell takes its window, with and without a jump, at the top of a differential segment and below carrier Nc-1.
    * - interleave
      - Mode 1, 427 sparse symbols, partial-reception segment 0 in 16QAM at interleave code 1 (I = 4), forced parameters. TMCC frame 0 good, frame 1 with B8 and B25 inverted, no frame after it.
      - dm_valid low for every output symbol before 95 I symbols of the sequence that the segment change at symbol 9 restarts. dm_ cells of output symbols 389 to 393. No dm_valid after a change to another segment at symbol 394. MER of a window at symbol 380. PARITY_COUNT 1 good and 1 bad, TMCC_INFO and TMCC_STATE of frame 0, PARITY_ERROR, LOCK_CHANGE and SP_LOCKED. FRAME_LOCKED kept through frame 1, whose sync word is broken, and cleared with LOCK_CHANGE at symbol 16 of frame 2 (symbol 425).
@@ -113,7 +113,7 @@ Tolerances
      -
    * - dm_ cells that are not judged
      - Any value, but the cell must be sent
-     - The cell was not written in its symbol, or its estimate depends on the order of carrier Nc-1's update and the cell's release (see below).
+     - The cell was not written in its symbol (see below). The testbench reports how many such cells were sent.
 
 Decisions on the specification
 ------------------------------
@@ -134,7 +134,6 @@ The testbench takes these readings where the specification leaves a choice.
 * dm_mod has a reset value, which is the same after every reset and is taken as soon as rst_n falls.
 * The extra data cells of a segment with ``MAP_ERROR`` are left out of the MER sums as well as the deinterleaver. No checked window contains such a segment, so this reading is not tested. ``MAP_ERROR`` is read only after a symbol that is not under hold.
 * A sparse symbol is processed like a full one apart from ``INPUT_ERROR``.
-* A cell takes every column as it stands when its window is complete. A tap that takes the next segment's carrier-0 column, above c + 5, therefore sees that column's estimate from before the current symbol. For the column of carrier Nc-1 the specification leaves the order open, so cells that take it from above c + 5 after a change of its estimate are not judged (12 of 384 cells in each checked symbol of mode3_differential).
 * A cell of the selected segment that its symbol does not write, as when a sparse symbol starts above carrier 648, is not judged, because the buffer then holds a cell of an older symbol.
 
 Mutants
@@ -149,11 +148,11 @@ Mutation testing (``signoff run signoff/busselton_mer.toml --only mutants``) dra
    * - Mutant
      - Why the ports do not show it
    * - Interpolator division by three, bit 1 of a partial remainder stuck at 1
-     - Not caught, and no reason in the specification is known. Jumps to targets of every residue modulo 3 that reach each step of the division, with a channel that varies across carriers and across symbols, leave every checked cell and sum as the model predicts.
+     - The stuck bit belongs to the step that takes bits 12 and 11 of the carrier index, which subtracts 3 only when both bits are 1, that is for an index of 6144 or more. ``fe_carrier`` runs from 0 to Nc-1, at most 5616, so no legal input reaches the step. A simulation that watched the interpolator's carrier register saw at most Nc-1 in every run.
    * - Bit 0 of the equalizer's operand stuck at 0
      - The error is one LSB of a 14-bit operand, below the 2^-9 accuracy that the specification allows the equalized cell.
    * - Nearest-column choice inverted for tap 8 inside a differential segment
-     - Not caught, and no reason in the specification is known. Jumps that put tap 8 in the lower and the upper half of both differential segments of the edges run, and the full symbols of mode3_differential, give the cells that the model predicts.
+     - The inverted choice only moves the load of tap 8 to read 4 of the slot, from read 5 above the middle of the segment and from read 0 below it. Both reads fetch the same word of the pilot-column history, so the mutant shows only if that word is written between them. The pilot unit writes once per slot at a phase outside the reads. Jumps that bring the next segment's carrier-0 pilot 16 or 17 bins after a cell of the upper half, and symbols that end in the lower half of a differential segment just before the next symbol writes that segment's carrier-0 column, give the same cells with and without the mutant. Only the clear after reset writes at other phases, and the specification does not define the estimate of a cell that is interpolated during the clear.
    * - Second symbol buffer enabled for reads in every cycle
      - A read changes no stored cell, and the specification defines every dm_ cell by what was written, so an extra read cannot be seen at the ports.
 
@@ -185,4 +184,7 @@ Four scripts cover what the sign-off command does not measure. Each was run once
 Not covered
 -----------
 
-An ``IRQ_STATUS`` write in the cycle in which hardware sets the same bit, saturation of the per-carrier sums, and ``TMCC_SHIFT`` values other than 8 and 10 are not exercised. Scan is checked by the chain-flush simulation and unknown values after reset by the four-state simulation, outside this testbench.
+Scan is checked by the chain-flush simulation and unknown values after reset by the four-state simulation, outside this testbench. The testbench has these weaknesses:
+
+* An ``IRQ_STATUS`` write in the cycle in which hardware sets the same bit, saturation of the per-carrier sums, and ``TMCC_SHIFT`` values other than 8 and 10 are not exercised.
+* The scattered pilots of symbol 0 are not checked. In every run symbol 0 is both the first symbol after enable and under hold, and every result of the six runs stays the same whether the model takes its scattered pilots or not. In an experiment outside the runs (mode 2, eight full symbols, two differential and eleven coherent segments, a two-path channel, dm_ cells of symbols 2 to 7) the design did not take them at the transmitted positions: a model that takes them put 14 of 1,152 cells outside 1 LSB, while a model that takes none matched every cell. The design did take the continual pilots of symbol 0, since mode3_differential puts 176 of 1,152 cells outside 1 LSB against a model without them. The specification does not say how the first symbol after enable is classified, before the phase search has seen a symbol, nor whether a symbol under hold updates the pilot columns, and no run separates the two conditions.

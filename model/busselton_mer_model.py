@@ -24,6 +24,8 @@ DQPSK, QPSK, QAM16, QAM64, UNUSED = 0, 1, 2, 3, 7
 
 UNIT = 1024
 INTERP_TAPS = 10
+# carriers that the equalizer holds each cell
+HOLD = 3 * (INTERP_TAPS // 2) + 1
 LEVELS = {
     QPSK: np.array([-1.0, 1.0]) / np.sqrt(2.0),
     QAM16: np.array([-3.0, -1.0, 1.0, 3.0]) / np.sqrt(10.0),
@@ -459,25 +461,18 @@ class Receiver:
         k = np.arange(nc)
         c, f = k // 3, k % 3
 
-        # a cell leaves once carrier 3 (c + 5) is processed, or at carrier Nc-1 when no later
-        # carrier below Nc-1 arrives. a column above c + 5 then still holds its estimate from
-        # before this symbol, which matters only for the next segment's carrier-0 column.
-        later = np.zeros(nc + 1, dtype=bool)
+        # a cell takes its window once the pilot unit has processed the HOLD-th bin after it,
+        # or carrier Nc-1. bins count as they arrive, so skipped carriers move that point up.
+        # a column whose pilot comes after it still holds the estimate of the symbol before.
         arrived = np.ones(nc, dtype=bool) if received is None else received.copy()
-        arrived[nc - 1] = False
-        later[:nc] = np.flip(np.cumsum(np.flip(arrived))) > 0
-        complete = np.minimum(3 * (c + INTERP_TAPS // 2), nc)
-        at_end = ~later[complete]
-
-        # the specification leaves open whether a cell that leaves just before carrier Nc-1
-        # sees that carrier's new estimate, so such cells are not judged
-        self.unsure = np.zeros(nc, dtype=bool)
+        arrived[nc - 1] = True
+        order = np.nonzero(arrived)[0]
+        rank = np.cumsum(arrived) - 1
+        taken = order[np.minimum(rank + HOLD, len(order) - 1)]
 
         def estimate(cells, column):
             source = substitute[column]
-            old = (source > c[cells] + INTERP_TAPS // 2) & ~at_end[cells]
-            changed = (source == last) & (previous[last] != self.columns[last])
-            self.unsure[cells] |= old & changed
+            old = 3 * source > taken[cells]
             return np.where(old, previous[source], self.columns[source])
 
         h = estimate(np.arange(nc), c)
@@ -614,7 +609,6 @@ class Receiver:
                 scaled = round_half_away(scaled.real) + 1j * round_half_away(scaled.imag)
                 cell = (saturate(round_half_away(scaled.real / 64), -127, 127)
                         + 1j * saturate(round_half_away(scaled.imag / 64), -127, 127))
-                cell[self.unsure[carriers]] = np.nan
                 self.buffer[address] = cell
         record["mer"] = dict(carrier=error_carrier, low=bound_low, high=bound_high,
                              error=layer_error, reference=layer_reference, cells=layer_cells,

@@ -43,8 +43,8 @@ JUMP_WORDS = 7
 # symbols s with bit s mod 8 set are sent at 7/8 of the amplitude. a column then differs
 # from its value one symbol and four symbols before in the checked symbols of both runs.
 FADE = 0x5A
-# a dm_ cell that the model does not judge, (-128, -128), which saturation never gives
-UNJUDGED = 0x8080
+# a dm_ cell that its symbol did not write, (-128, -128), which saturation never gives
+UNWRITTEN = 0x8080
 
 
 def pack(value):
@@ -260,7 +260,7 @@ def write_run(run):
                 dm_words += [2] + [0] * nd
                 continue
             header = 1 | (dm["modulation"] << 4) | (int(bool(dm["frame"])) << 8)
-            cells = [UNJUDGED if np.isnan(c) else ((int(c.real) & 0xFF) << 8) | (int(c.imag) & 0xFF)
+            cells = [UNWRITTEN if np.isnan(c) else ((int(c.real) & 0xFF) << 8) | (int(c.imag) & 0xFF)
                      for c in dm["cells"]]
             dm_words += [header] + cells
     if "boost" in run:
@@ -390,12 +390,14 @@ def runs():
     mode3 = layers((DQPSK, 0, 13))
     # a two-path channel and the written taps, so that the carrier-0 column that each tap
     # takes inside a differential segment shows, and an AC2 carrier skipped below the
-    # selected segment
+    # selected segment. the data carriers skipped below carrier 1296 and carrier Nc-1 bring
+    # those pilots within 16 bins of cells 1277, 5595 and 5598, which reach segment 7.
     yield dict(name="mode3_differential", mode=3, symbols=22, period=4, gain=gain, seed=3,
                tx=mode3, forced=mode3, lists=[mode3], segment=7, offset=200,
                sparse=(4, 22, 0, 431), frames=[(mode3, mode3, 15)], flips={5: 10, 13: 9},
                dm=(1, 3), class_symbol=3, tmcc_symbol=21, irq=(0x02, 0x5E),
-               channel=(0.35, 40), coefficients=written, jumps=[(3, 4190, 0)], fade=FADE)
+               channel=(0.35, 40), coefficients=written, fade=FADE,
+               jumps=[(1, 1281, 2), (1, 5608, 4), (3, 1281, 2), (3, 5608, 4), (3, 4190, 0)])
 
     interleaved = layers((QAM16, 1, 1), partial=True)
     yield dict(name="interleave", mode=1, symbols=427, period=68, gain=gain, seed=4,
