@@ -142,12 +142,13 @@ signoff-early: $(BUILD_DIR)/7_legal.odb
 # checks; the reduced outline starts from the base's stitched database and runs beside the base
 BASE_THREADS ?= 9
 REDUCED_THREADS ?= 5
+OUTLINES ?= base reduced
 .PHONY: signoff signoff-base signoff-reduced-threads
 signoff:
 	$(MAKE) clean-flow
 	rm -rf $(REDUCED_DIR)
 	$(MAKE) THREADS=$(BASE_THREADS) $(BUILD_DIR)/7_global_place.odb
-	$(MAKE) -j 2 signoff-base signoff-reduced-threads
+	$(MAKE) -j 2 $(if $(filter base,$(OUTLINES)),signoff-base) $(if $(filter reduced,$(OUTLINES)),signoff-reduced-threads)
 
 signoff-reduced-threads:
 	$(MAKE) THREADS=$(REDUCED_THREADS) signoff-reduced

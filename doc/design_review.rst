@@ -87,3 +87,50 @@ The plan was reviewed against the statement of work before design work started, 
      - medium
      - A parameter change that changes any segment's type clears LIST_READY and holds the block. MER accumulation stops and the time deinterleaver stays in restart until firmware loads the new list and sets LIST_READY.
      - Bench run tmcc: a switch at a frame start that makes a segment differential, with HOLD, LIST_STALE and no output until LIST_READY. Passes.
+
+The implementation of the base outline was reviewed against the plan after its first full sign-off run (runs, signoff_base_03). Each finding below names its fix and the run or test that covers it.
+
+.. list-table:: Implementation review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The figures of the base outline came from stages run at several commits, with two ECO rounds run by hand in a copy of the build folder. They were not a rebuild that chip integration could repeat.
+     - high
+     - ``make signoff`` rebuilds both outlines from empty build folders at one commit, with pinned thread counts (9 for the base, 5 for the reduced outline beside it), and runs the sign-off command and the own checks on each. The README's figures come from that run.
+     - rebuild_01 (runs/rebuild_01.rst).
+   * - I2
+     - The tree was built with each clock gate as a plain sink, and a routed-stage ECO put buf_8 beside 14 gates. At sign-off clk's skew was 2.57 ns at slow and 76 clock pins were over 150 ps at typical (worst 587 ps), on leaf nets that ran round the pilot history.
+     - high
+     - No logic band north of the array, so no leaf spans a macro. Each gate is placed among its registers before the tree, and the builder balances each gated subtree with the gate's insertion delay. The register skew bar is in the clock plan, and scripts/check_clocks.py measures it. No routed-stage ECO touches the clock trees.
+     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage), rebuild_01 (clocks check and scripts/check_clocks.py).
+   * - I3
+     - 8 of 16 SRAM clock pins were outside 0.6 to 1.0 ns early at slow and 5 under 0.35 ns at fast, and the clock ECO buffered 765 SRAM pins.
+     - high
+     - The window is derived again from the macros' Liberty at slow and fast (clock plan), against every register at the SRAM's pins. Each SRAM clock is a tap of the tree aimed 1.2 ns ahead of its registers' mean at slow, with a buffer beside pins more than 250 um from the tap, and tuned on the global routes.
+     - rebuild_01 (scripts/check_clocks.py, and the count of buffers on SRAM pins).
+   * - I4
+     - 7 byte-mask pins of the pilot history broke the SRAM's 0.595 ns slew limit after routing, each driven by a buf_1 of placement repair, and no design-rule repair ran on the routed database.
+     - medium
+     - The flow reads run-time copies of the SRAM Liberty with pin slew limits at two thirds of the kit's, so every repair keeps that margin, and both ECO rounds on the routed database run design-rule repair before timing repair.
+     - rebuild_01 (electrical check).
+   * - I5
+     - route_base_03 moved the table store and the previous-cell store into row 2's open column, which cut the setup miss on the global routes from 4.65 to 1.76 ns, but was dropped after a routed run with an older ECO stage.
+     - medium
+     - The slot is kept, with the rest of the column under a soft blockage, and the north band is removed. The floorplan script checks the west stripe against the widest channel bus for either outline (467.4 um in the reduced outline against 288 um).
+     - cts_base_02 (global routes: -1.05 ns before repair), rebuild_01.
+   * - I6
+     - Cell area grew from 0.737 mm2 after scan insertion to 1.052 mm2 at the end (+43%), with 1,157 balance buffers in the tree and 765 SRAM pin buffers.
+     - medium
+     - The tree change removes most balance buffers and the SRAM pin buffers. scripts/added_cells.py counts added cells by cause and long-wire buffers by the bus they serve.
+     - rebuild_01 (breakdown of added cells).
+   * - I7
+     - Two mutant survivors had no known reason, and the testbench left 12 cells per checked mode 3 symbol unjudged because the update order of the Nc-1 column was open.
+     - medium
+     - The specification states that a cell takes its window's columns once the pilot unit has processed the 16th bin after it, or carrier Nc-1. The model follows it, and the testbench judges every cell. The two survivors change behaviour only outside what the specification defines (doc/verification.rst, Mutants).
+     - Bench run mode3_differential (1,152 cells judged), signoff mutants (26 of 30, 14 of 20).

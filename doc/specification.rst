@@ -203,7 +203,7 @@ rst_n and s_axi_aresetn each reset their own domain through a reset synchronizer
 Clock plan
 ~~~~~~~~~~
 
-clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels, about 3 ns of insertion delay at the slow corner. Four rules shape it.
+clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels. Each clock gate is placed among the registers that it gates, and the tree builder builds a subtree under each gate and balances it against the rest of the tree with the gate's insertion delay, so gated and free registers end level without padding the free ones to the slowest gate. The insertion delay is about 4.6 ns at the slow corner (runs, cts_base_02). Four rules shape the tree.
 
 * Within each clock, the register clock pins arrive within 0.40 ns of one another at the fast corner and 0.80 ns at the slow corner, SRAM clock pins aside. Hold sets the fast figure. The shortest register-to-register path is a flop output wired straight to the next flop's D or SCD input. At the fast corner, with a 30 ps clock edge and a 4 fF load, sg13g2_sdfrbpq_1 switches 0.133 ns after its clock (0.126 ns with the 5% early derate) against a hold time of -0.094 ns, so such a path tolerates 0.126 + 0.094 - 0.05 = 0.17 ns of skew after the hold uncertainty. Hold repair may add one delay cell (sg13g2_dlygate4sd3_1, at least 0.24 ns at the fast corner) to a path between the extremes of the tree, which gives 0.41 ns, rounded down to 0.40 ns. The tree's delays at the slow corner are about twice those at the fast corner for the kit's buffers, so the same tree spreads about 0.80 ns there, which the slow corner's own hold tolerance (0.48 ns) and one delay cell also cover. Setup does not bind: timing repair after the tree works on propagated clocks, and 0.80 ns is 7% of the period.
 * Each SRAM clock pin arrives ahead of every register that feeds or captures the SRAM, by an advance within the window of the table below. Input hold sets the least advance. At the slow corner the 2048x64 and 1024x64 macros need 1.056 ns of hold on A_DIN and A_BM for a 0.23 ns clock edge at the macro (the 150 ps sign-off limit at typical, scaled by the kit's buffers) and the 72 ps edge that a register at the pins gives through the 20 um halo. That register's output follows its clock by at least 0.317 ns, or 0.301 ns derated, so the least advance is 1.056 + 0.05 - 0.301 = 0.81 ns. The 1024x16 and 256x16 macros are limited by 0.978 ns of hold on A_ADDR instead. At the fast corner the same terms are 0.406 ns of hold (0.392 ns on the smaller macros) for a 0.10 ns clock edge, against a launch of 0.135 ns. Read hold sets the greatest advance, which is 0.95 times the SRAM's least clock to output, less the read register's hold time (-0.18 ns at slow, -0.08 ns at fast) and the hold uncertainty. The 256x16 at the fast corner, with 1.81 ns clock to output, has the narrowest window. No other SRAM path limits the advance. The read path (9.09 ns clock to output for the 2048x64 at the slow corner, 9.55 ns derated) keeps 0.96 ns of setup slack into the read register with no advance and gains the advance on top, and input setup keeps over 9.8 ns.
@@ -238,7 +238,7 @@ clk's tree serves the whole block, from the north pin down the west stripe and e
        - 1.75
 
   The window is in arrivals without derates. The 5% derates that sign-off puts on the clock branches below the point that an SRAM shares with its registers are left to hold repair. The tree aims each SRAM clock 1.2 ns ahead of the mean arrival of its registers at the slow corner. Tree delay at the fast corner is about 0.4 times that at slow for the kit's buffers, which gives about 0.48 ns there, so both least advances hold for registers that arrive up to 0.39 ns (slow) and 0.15 ns (fast) before their bank's mean.
-* s_axi_aclk's tree serves only the north band, a few hundred registers. It is built to clk's latency by a delay at its root, sized after clk's tree, so that its registers arrive within 0.3 ns of clk's mean arrival at every corner. Without it, every crossing bit from s_axi_aclk to clk would miss hold by about 2.4 ns at the slow corner.
+* s_axi_aclk's tree serves about a hundred registers of the register file at the north end of the west stripe. It is built to clk's latency by a delay at its root, sized after clk's tree, so that its registers arrive within 0.3 ns of clk's mean arrival at every corner. Without it, every crossing bit from s_axi_aclk to clk would miss hold by about 2.4 ns at the slow corner.
 * The constraints add 0.5 ns of uncertainty between clk and s_axi_aclk, in both directions and for setup and hold, on top of the 0.34 ns and 50 ps of the specification. That is the pin skew that the block tolerates from the chip's divider and tree (see the integration notes).
 
 Every leaf buffer drives at most eight sinks, the fanout limit of the kit's Liberty, and every port register is placed near its pin so that port budgets count from the mean arrival.
@@ -262,7 +262,7 @@ Every bus of the block starts or ends on the west edge, and the 2048x64 macros b
      - R0
      - 1, below
    * - 2
-     - symbol buffers 0 and 1
+     - symbol buffers 0 and 1, table store (1024x16) and previous-cell store (256x16)
      - MX
      - 1, above
    * - 3
@@ -278,7 +278,9 @@ Every bus of the block starts or ends on the west edge, and the 2048x64 macros b
      - R0
      - 3, below
 
-Rows 2 and 3, and rows 4 and 5, stand back to back with a 7.56 um gap that is a placement blockage. The table store and the previous-cell store stand in the north band above the pilot history, next to the AXI4-Lite pins. Every macro has a 20 um halo, and the columns are 40 um apart.
+Rows 2 and 3, and rows 4 and 5, stand back to back with a 7.56 um gap that is a placement blockage. Every macro has a 20 um halo, and the columns are 40 um apart.
+
+Row 1 stands one halo below the north core edge, so no logic lies north of the array. Logic there once shared clock leaves and buses with channel 1 around the pilot history, whose routes went round the macro (runs, route_base_02). The pilot history is shorter than the sums and hangs from the row's top edge, so the space below it belongs to channel 1. The table store and the previous-cell store fill the open third column of row 2, side by side from its west edge, with their top edges level with the row's and their pins facing channel 1. The rest of that column below them is closed to the global placer by a soft blockage but open to repair and legalization, so that a buffer on a long wire across the array can still be placed there.
 
 Each channel holds a register at every macro pin that faces it (address, data, mask and read registers, as the plan's read path requires), about as much logic again, and the buses that run west to the stripe on Metal3 and Metal5 at half their tracks. The larger of the two needs sets a channel's minimum height:
 

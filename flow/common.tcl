@@ -12,10 +12,11 @@ file mkdir $build/reports
 set macro_sizes {2048x64 1024x64 1024x16 256x16}
 set macro_lefs [lmap size $macro_sizes {string cat $kit/sg13g2_sram/lef/RM_IHPSG13_1P_ $size _c2_bm_bist.lef}]
 
-# The SRAM pins' own slew limit (0.595 ns at slow) was broken after routing where placement repair had met
-# it on estimates (buf_1 drivers of byte-mask pins, runs/route_base_02.rst). The flow reads a run-time
-# copy of each macro's Liberty whose pin limits are two thirds of the kit's, so that every repair keeps
-# that margin; sign-off reads the kit's own views.
+# The SRAM pins' own limits (0.595 ns of slew on inputs, 64 fF on outputs at slow) were met on estimates
+# at placement and broken after routing (runs/route_base_02.rst, runs/rebuild_01.rst), and design repair
+# on the routed database left most output misses. The flow reads a run-time copy of each macro's Liberty
+# whose pin limits are two thirds of the kit's, so that every repair keeps that margin; sign-off reads the
+# kit's own views.
 proc sram_liberty {size corner} {
   global kit build
   set name RM_IHPSG13_1P_${size}_c2_bm_bist_${corner}.lib
@@ -24,7 +25,7 @@ proc sram_liberty {size corner} {
     file mkdir $build/liberty
     set lines {}
     foreach line [split [read [open $kit/sg13g2_sram/lib/$name]] "\n"] {
-      if {[regexp {^(\s*max_transition\s*:\s*)"?([0-9.]+)"?\s*;} $line - head value]} {
+      if {[regexp {^(\s*max_(?:transition|capacitance)\s*:\s*)"?([0-9.]+)"?\s*;} $line - head value]} {
         set line [format {%s"%.4f" ;} $head [expr {$value * 2.0 / 3.0}]]
       }
       lappend lines $line

@@ -40,7 +40,12 @@ detailed_placement
 # gates as plain sinks (runs/cts_base_02.rst)
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 200 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+  -apply_ndr none -dont_use_dummy_load
+
+# Long clock wires: the builder's own repair took a length limit from estimated slews, and routed
+# trunk nets of 1.4 mm between its buffers came out at 200 to 650 ps of slew at typical, where
+# sign-off allows 150 ps (runs/rebuild_01.rst). The limit is set here instead.
+repair_clock_nets -max_wire_length 500
 detailed_placement
 
 set ::clock_tree_built 1
@@ -138,7 +143,7 @@ proc pad {net target} {
 # both trees: s_axi_aclk's port registers must lie within the port-skew bar of their mean as well
 set padded 0
 foreach clock {clk s_axi_aclk} {
-  for {set round 0} {$round < 6} {incr round} {
+  for {set round 0} {$round < 12} {incr round} {
     set spans {}
     set late {}
     foreach pin [register_clock_pins $clock] { lappend late [lindex [arrival $pin] 0] }

@@ -44,6 +44,12 @@ def cause(inst):
     return None
 
 
+def drives_macro(inst):
+    output = inst.getFirstOutput()
+    net = output.getNet() if output else None
+    return net is not None and any(iterm.getInst().getMaster().isBlock() for iterm in net.getITerms())
+
+
 def source_bus(inst):
     # walk back through repair buffers to the net that the design itself drives
     seen = set()
@@ -70,6 +76,7 @@ def main():
     original = {inst.getName(): inst.getMaster().getName() for inst in start.getInsts()}
     counts, areas, buses = collections.Counter(), collections.Counter(), collections.Counter()
     resized, resized_area, unknown = 0, 0.0, collections.Counter()
+    at_macros = collections.Counter()
     for inst in final.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getType() == "CORE_SPACER" or master.getName().startswith("sg13g2_fill"):
@@ -86,6 +93,8 @@ def main():
             label = "other"
         counts[label] += 1
         areas[label] += area(master)
+        if label in ("hold", "SRAM pin buffers") and drives_macro(inst):
+            at_macros[label] += 1
         if label == "long wires":
             buses[source_bus(inst)] += 1
     start_area = sum(area(i.getMaster()) for i in start.getInsts()
@@ -96,6 +105,8 @@ def main():
         if counts[label]:
             print(f"{label:24s} {counts[label]:7d} {areas[label]:10.0f}")
     print(f"{'total added':24s} {sum(counts.values()):7d} {sum(areas.values()):10.0f}")
+    for label, number in sorted(at_macros.items()):
+        print(f"{label} driving an SRAM pin: {number}")
     print(f"resized original cells: {resized} (their area now {resized_area:,.0f} um2)")
     print("long-wire buffers by the bus they serve (top 15):")
     for bus, number in buses.most_common(15):
