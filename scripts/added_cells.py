@@ -15,7 +15,7 @@ CAUSES = (
     ("timing repair", ("rebuffer", "clone")),
     ("hold", ("hold",)),
     ("ports", ("input", "output")),
-    ("clock tree", ("clkbuf", "clkload", "clock_", "axi_root_delay")),
+    ("clock tree", ("clkbuf", "clkload", "clock_", "axi_root_delay", "delaybuf")),
     ("antenna diodes", ("ANTENNA",)),
     ("SRAM pin buffers", ("sram_pin_drive",)),
 )
@@ -105,8 +105,8 @@ def main():
         if counts[label]:
             print(f"{label:24s} {counts[label]:7d} {areas[label]:10.0f}")
     print(f"{'total added':24s} {sum(counts.values()):7d} {sum(areas.values()):10.0f}")
-    for label, number in sorted(at_macros.items()):
-        print(f"{label} driving an SRAM pin: {number}")
+    for label in ("hold", "SRAM pin buffers"):
+        print(f"{label} driving an SRAM pin: {at_macros[label]}")
     print(f"resized original cells: {resized} (their area now {resized_area:,.0f} um2)")
     print("long-wire buffers by the bus they serve (top 15):")
     for bus, number in buses.most_common(15):

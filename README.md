@@ -2,34 +2,55 @@
 
 busselton-mer is the ISDB-T segmented MER analyzer block of a broadcast measurement ASIC. It takes one FFT bin every 11 cycles from the OFDM front end, classifies each carrier, estimates the channel from the scattered pilots, equalizes every cell, decodes TMCC, and accumulates the modulation error ratio per carrier and per layer. It also deinterleaves one selected segment in frequency and time and sends it to the demapper. The block is hardened flat on IHP SG13G2 at 89.40 MHz, with about 32,000 standard cells and 16 SRAM macros, in a base outline for stepping A and a reduced outline for stepping B.
 
-<img src="runs/route_base_02.png" width="260" alt="routed base outline: logic in the west stripe and channels, the 3 by 5 macro array to the east">
+<img src="runs/rebuild_01.png" width="260" alt="routed base outline: logic in the west stripe and the channels, the macro array to the east with the two small stores in row 2's third column">
 
-The documents are in doc/: the specification with its floorplan and clock plan (doc/specification.rst), the ports and registers (doc/interface.rst), the integration notes, the design review table and the test plan. Runs of the flow and their records are in runs/.
+The documents are in doc/: the specification with its floorplan and clock plan (doc/specification.rst), the ports and registers (doc/interface.rst), the integration notes with the hand-off views (doc/integration.rst), the pin order (doc/pin_order.rst), the design review table and the test plan. Runs of the flow and their records are in runs/.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures of the base outline come from rebuild_01 (runs/rebuild_01.rst): `make signoff` at commit c77b90c from an empty build folder, every stage and the full sign-off run on the base at 9 threads.
+
+| Target | Specification | Base outline, measured | Run |
 |---|---|---|---|
-| Core clock | 89.40 MHz (11.186 ns), every corner with 5% OCV, 0.34 ns setup uncertainty, extracted parasitics | setup met in both modes at every corner, worst +0.260 ns | full sign-off run signoff_base_03 on route_base_02 (7e33d81) |
-| AXI4-Lite clock | 44.70 MHz, synchronous to the core clock, 0.5 ns of pin skew allowed between the clocks | met with the core clock, same run | signoff_base_03 |
-| Hold | met at every corner in both modes | met in both modes at every corner, worst +0.022 ns (fast) | signoff_base_03 |
+| Core clock | 89.40 MHz (11.186 ns), every corner with 5% OCV, 0.34 ns setup uncertainty, extracted parasitics | setup met in both modes at every corner | rebuild_01 sign-off (slack, 36 of 36) |
+| AXI4-Lite clock | 44.70 MHz, synchronous to the core clock, 0.5 ns of pin skew allowed between the clocks | met with the core clock | rebuild_01 |
+| Hold | met at every corner in both modes | met at every corner in both modes | rebuild_01 |
 | Throughput | one bin every 11 cycles | 11.0 cycles per bin (bench_bin_interval_cycles) | bench, workload run |
-| Testbench | self-checking, written from the specification | 6 runs pass in 22 s of simulation | signoff bench |
+| Testbench | self-checking, written from the specification | 6 runs pass, every dm_ cell judged (19.8 s of simulation) | signoff bench at e830a28 |
 | Mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30 and 14 of 20 | signoff mutants |
 | Coverage | 90% of lines and of branches | 98.8% of lines, 96.9% of branches | signoff coverage |
-| Size | about 32,000 standard cells, INTERP_TAPS 6 to 12 | 31,807 cells with INTERP_TAPS = 10 | signoff size |
-| Starting utilization | 50% base, 56% reduced | 50.0% base (3.27 x 4.59 mm core) | place_base_01 |
-| Clock plan | SRAM clocks 0.6 to 1.0 ns early at slow; s_axi_aclk within 0.3 ns of clk | 8 of 16 SRAMs outside at slow (0.45 to 1.65 ns), 5 under 0.35 ns at fast; s_axi_aclk -0.18 ns at slow, inside | route_base_02, scripts/check_clocks.py on the final database |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical, port registers within the port-skew bar | fanout 8 and port skew met (0.55 ns); clock-pin slew at typical over 150 ps at 76 of 7,602 pins, worst 587 ps; clk skew 2.57 ns at slow | signoff_base_03 |
-| Electrical | Liberty's slew, capacitance and fanout limits | 7 byte-mask pins of the pilot history over the SRAM's 0.595 ns slew limit at slow (worst 0.783 ns); every other pin met | signoff_base_03 |
-| Power | (no limit) | 21.8 mW at typical on the workload run | signoff_base_03 |
-| Static IR drop | 3% per rail | 0.065% (0.78 mV), fed over the TopMetal1 pins | signoff_base_03 |
-| Routing | no opens, shorts or router violations; no antenna fault | clean, no antenna net | signoff_base_03 |
-| Equivalence, gate-level simulation | final netlist equal to the synthesized one and to the RTL | equiv, rtl and gatesim pass | signoff_base_03 |
-| DRC and LVS | clean | DRC (main rules) and LVS clean | signoff_base_03 |
-| Reduced outline | 56%, same pin coordinates, equivalent netlist | not built yet | |
+| Size | about 32,000 standard cells, INTERP_TAPS 6 to 12 | 31,786 cells with INTERP_TAPS = 10 | rebuild_01 sign-off (size) |
+| Starting utilization | 50% base, 56% reduced | 50.0% (3.27 x 4.59 mm core), 56.0% (2.92 x 4.59 mm core) | rebuild_01, reports/floorplan.txt of each outline |
+| Clock trees | fanout 8, clock-pin slew 150 ps at typical, port registers within the port-skew bar | fanout 8 and port skew met; 33 of 7,602 clock pins over 150 ps at typical (worst 321 ps) on trunk nets of 1.4 mm | rebuild_01 sign-off (clocks) |
+| Clock plan | register skew 0.80 ns at slow and 0.40 ns at fast; SRAM clocks ahead of their registers by the window in the clock plan; s_axi_aclk within 0.3 ns of clk | see the own checks below | scripts/check_clocks.py on rebuild_01's final database |
+| Electrical | Liberty's slew, capacitance and fanout limits | 40 SRAM data outputs over the macro's 64 fF at slow (worst 77 fF); every input pin within its slew limit | rebuild_01 sign-off (electrical) |
+| Power | (no limit) | see runs/rebuild_01.rst | rebuild_01 |
+| Static IR drop | 3% per rail | passes, fed over the TopMetal1 pins | rebuild_01 |
+| Routing, antenna | no opens, shorts or router violations; no antenna fault | clean, no antenna net | rebuild_01 |
+| Equivalence, gate-level simulation | final netlist equal to the synthesized one and to the RTL | equiv, rtl and gatesim pass | rebuild_01 |
+| DRC and LVS | clean | see runs/rebuild_01.rst | rebuild_01 |
+| Reduced outline | 56%, same pin coordinates, equivalent netlist, signed off | pins and utilization checked (scripts/check_outline.py); routed with no router violation, setup -0.515 ns at slow on the flow's own extraction; not signed off | rebuild_01 |
 
-The block is not signed off. The base outline has been taken through every stage to a routed database and GDS, and the full sign-off run on it (runs/signoff_base_03.rst, on route_base_02 after its three ECO rounds) passes setup and hold in both modes at every corner, antenna, DRC (the kit's main rules), LVS, equivalence, gate-level simulation, IR drop, power, routing, coverage and mutants. Its verdict was FAIL only because the pending list still held the slack and antenna rows of the first routed run, which now pass; those rows are removed. Two sign-off checks stay open, each in signoff/pending with its figure and cause: electrical (7 SRAM byte-mask pins slightly over the macro's slew limit) and clocks (clock-pin slew at typical over 150 ps on 76 pins). The project's own check of the clock plan's SRAM window (design review R6) stays open as well. The reduced outline has not been started.
+## Status
+
+The block is not signed off. What is closed and what is open:
+
+Closed
+- Setup and hold at every corner in both modes, antenna, routing, equivalence, gate-level simulation, IR drop, structure, crossings, exceptions and constraints on the base outline, from one rebuild at one commit (rebuild_01).
+- Clock gates are placed among their registers, and the tree builder balances each gated subtree with its insertion delay; no routed-stage ECO touches the clock trees, and the ECO stage that buffered 765 SRAM pins is gone. No hold buffer drives an SRAM pin (279 before).
+- The SRAM clock window is derived from the macros' Liberty at slow and fast in the clock plan, and every SRAM clock is a tap of the tree aimed 1.2 ns ahead of its registers.
+- The floorplan keeps the table store and the previous-cell store in row 2's open column and has no logic north of the array; the global routes before repair miss setup by 1.03 ns instead of 4.65.
+- Every dm_ cell is judged by the testbench, and both former mutant survivors without a reason have one (doc/verification.rst).
+- The reduced outline's configuration, start from the base's stitched database, pin and utilization checks, and its early sign-off in CI.
+- Hand-off views by `make handoff` (doc/integration.rst).
+
+Open, each in signoff/pending with its figure and cause
+- Clock-pin slew at typical on 33 pins of the base (rebuild_01). The fix in commit 052ea96 (a 500 um wire limit on the clock nets after the tree, twelve balance rounds) removes the long trunk nets on the global routes (runs/cts_base_03.rst); rebuild_02 runs it.
+- 40 SRAM data outputs over 64 fF at slow on the base (rebuild_01). Commit 052ea96 gives the flow's repair two thirds of that limit.
+- The reduced outline misses setup by 0.5 ns after routing and has not had a sign-off run.
+- Release 1.0 has not been made.
+
+Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of symbol 0 when that symbol is under hold and the first after enable, which the specification does not define; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check.
 
 The RTL is frozen at commit 0660cd4: the RTL files and design.json have not changed since, and the runs above did not call for a change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
@@ -39,6 +60,6 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow from synthesis through global placement with its own checks (every endpoint constrained, every constraint matching, macros legal, every supply pin connected, and the floorplan and pin targets in scripts/check_floorplan.py), and the sign-off command's early checks on the placed database. `make place` runs the flow through detailed placement and writes the timing report and the layout picture under build/busselton_mer/reports. `make route gds` carries it through the clock trees and their repair, global routing with the clock tuning and timing repair on the global routes, detailed routing, three scripted ECO rounds on the routed database (flow/eco.tcl: timing on the layout's own extraction; then buffers for clock gates and SRAM pins on long wires; then a last repair), fill and the GDS, and `make signoff` rebuilds every stage from an empty build folder and runs the whole sign-off. The project's own checks beside the sign-off command are `make check-four-state`, `make check-scan-shift` and `make check-clocks` (doc/verification.rst). `python3 model/generate_cases.py` rebuilds the bench's inputs in tests/cases from the reference model.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow from synthesis through global placement with its own checks (every endpoint constrained, every constraint matching, macros legal, every supply pin connected, and the floorplan and pin targets in scripts/check_floorplan.py), and the sign-off command's early checks on the placed database; then the same for the reduced outline from the base's stitched database, with scripts/check_outline.py (starting utilization, pins at the base's coordinates). `make place` runs the base flow through detailed placement. `make route gds` carries it through the clock trees and their repair, global routing with the clock tuning and timing repair on the global routes, detailed routing, two scripted ECO rounds on the routed database (flow/eco.tcl: design-rule and timing repair on the layout's own extraction), fill and the GDS. `make signoff` rebuilds both outlines from empty build folders, the reduced one beside the base from its stitched database (BASE_THREADS 9, REDUCED_THREADS 5; `OUTLINES=base` rebuilds the base alone), and runs the whole sign-off and the own checks on each. `make handoff` writes the views for chip integration from an outline's final database. The project's own checks beside the sign-off command are `make check-four-state`, `make check-scan-shift`, `make check-clocks` and `make check-outline` (doc/verification.rst). `python3 model/generate_cases.py` rebuilds the bench's inputs in tests/cases from the reference model, and scripts/added_cells.py counts the cells added after scan insertion by cause.
 
-Tools the project needs, all as installed on the build machine: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD with OpenSTA, Verilator, KLayout with its Python module, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` (standard cells and SRAM macros). build/ is a scratch folder; nothing under it is committed.
+Tools the project needs, all as installed on the build machine: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` (standard cells and SRAM macros). build/ is a scratch folder; nothing under it is committed.
