@@ -40,13 +40,13 @@ The plan was reviewed against the statement of work before design work started, 
    * - R6
      - The 2048x64 inputs need 0.82 to 1.06 ns of hold at the slow corner, and a pin-edge flop launches at about 0.36 ns, so hold fails by about 0.76 ns.
      - high
-     - Each SRAM clock pin arrives about 0.8 ns before its bank's registers, which covers input hold and leaves read slack of about 1.8 ns.
-     - scripts/check_clocks.py on the final database of route_base_02 with its extraction: 8 of 16 SRAMs outside the window at slow (0.45 to 1.65 ns against 0.6 to 1.0) and 5 under 0.35 ns at fast. Read and input hold meet sign-off at every corner regardless (runs/signoff_base_03.rst), since hold repair covered the early clocks' shortfall; the window itself stays open. The taps are tuned on the global routes (runs/route_base_02.rst), but a buf_1 delays 0.14 ns at slow and only 0.05 ns at fast, so an SRAM early at slow and near the fast floor cannot be moved by delay alone. Open.
+     - Each SRAM clock pin arrives ahead of every register at its pins by at least the input hold that the macro's Liberty gives, less the register's launch (clock plan). The tree aims 1.2 ns ahead of the registers' mean at slow.
+     - scripts/check_clocks.py on the final database of rebuild_01 with its extraction: every SRAM clock leads each register at its pins by 0.93 to 1.38 ns at slow and 0.37 to 0.63 ns at fast, inside the window that the clock plan derives from the macros' Liberty (from 0.72 or 0.81 ns at slow, 0.32 or 0.33 ns at fast), and no hold buffer drives an SRAM pin. Met.
    * - R7
      - clk's tree is about 3 ns deep and s_axi_aclk's about 0.5 ns, so every crossing bit from s_axi_aclk to clk misses hold by about 2.4 ns.
      - medium
      - s_axi_aclk's tree is built to clk's latency, its registers within 0.3 ns of clk's mean arrival, by a delay at its root.
-     - scripts/check_clocks.py on the final database of route_base_02: s_axi_aclk -0.18 ns from clk's mean at slow and at fast, inside 0.3 ns; both trees are balanced in the tree stage and the root chain is tuned on the global routes. Crossing paths meet setup and hold at sign-off (runs/signoff_base_03.rst).
+     - scripts/check_clocks.py on the final database of rebuild_01: s_axi_aclk -0.005 ns from clk's mean at slow and -0.116 ns at fast, inside 0.3 ns. Crossing paths meet setup and hold at sign-off (runs/rebuild_01.rst).
    * - R8
      - An 8-tap interpolator with full multipliers for every tap would take 1.4 to 1.9 times its estimate.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed against the statement of work before design work started, 
      - The block is timed with clk and s_axi_aclk arriving together. A pin skew of 0.25 ns from the divider outside breaks hold on answers from clk to s_axi_aclk.
      - medium
      - The constraints add 0.5 ns of uncertainty between the two clocks in both directions, for setup and hold, and the integration notes state that the block tolerates 0.5 ns of skew between the pins either way.
-     - constraints/func.sdc carries the skew as inter-clock uncertainty. Crossing paths meet setup and hold with it in the full sign-off run on route_base_02 (runs/signoff_base_03.rst).
+     - constraints/func.sdc carries the skew as inter-clock uncertainty. Crossing paths meet setup and hold with it in the full sign-off runs on route_base_02 (runs/signoff_base_03.rst) and rebuild_01 (runs/rebuild_01.rst).
    * - S3
      - An asynchronous reset of one domain clears a waiting request bit by bit, so the other domain can see a partly cleared address or a metastable request.
      - medium

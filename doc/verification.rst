@@ -159,7 +159,7 @@ Mutation testing (``signoff run signoff/busselton_mer.toml --only mutants``) dra
 Checks beside the testbench
 ---------------------------
 
-Four scripts cover what the sign-off command does not measure. Each was run once on a deliberately broken input, kept under build/ and never committed, and failed there.
+Five scripts cover what the sign-off command does not measure. Each was run once on a deliberately broken input, kept under build/ and never committed, and failed there.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +175,11 @@ Four scripts cover what the sign-off command does not measure. Each was run once
      - Verilator simulation of the scan-stitched netlist in shift mode (scan_mode, scan_en and both resets at 1, 50 ns clocks): runs of ones, then zeros across the reset synchronizer positions (design review R2), alternating and random patterns leave every chain after exactly its length, and every flop holds its reported position. 70 s. Passes on the placed netlist with its eight chains.
      - Two neighbouring elements of chain 0 swapped: "MISPLACED chain 0 position 500". Chain 3 broken at position 700: "MISMATCH chain 3 cycle 1072 scan_out x". Exit 1 both times.
    * - scripts/check_clocks.py (check-clocks)
-     - On the database after the clock tree, at the slow and fast corners: insertion delay and skew of clk and s_axi_aclk, each SRAM clock pin against the mean arrival of the registers that feed and capture it (0.6 to 1.0 ns early at slow, 0.35 to 1.0 ns at fast, design review R6), and s_axi_aclk's mean arrival within 0.3 ns of clk's (R7).
-     - Every SRAM clock pin moved onto a leaf net of its own registers: none of the 16 SRAMs inside the window, exit 1.
+     - On a database with its extraction (or placement estimates), at the slow and fast corners: the register skew within each clock against the clock plan's bar (0.80 ns at slow, 0.40 ns at fast), each SRAM clock pin against every register that feeds or captures it (the window of the clock plan, design review R6), and s_axi_aclk's mean arrival within 0.3 ns of clk's (R7). Any SPEF warning, unannotated net, missing file or unparsed line fails it.
+     - u_tdi.u_bank_4's A_CLK disconnected: "the clock at u_tdi.u_bank_4.u_macro/A_CLK is none, not clk" and "15 SRAM clock pins measured, not 16". A SPEF truncated at 60%: "OpenROAD failed at the slow corner". A missing SPEF, or one corner's only: exit 1 each.
+   * - scripts/check_outline.py (check-outline, part of make test)
+     - On the reduced outline's database against the base's stitched one: starting utilization 56%, the base's core height and west, north and south edges, every port's layer and shape at the base's coordinates, no pin on the east edge, and north and south pins within the western two thirds of the reduced edges.
+     - Eleven broken copies of the placed database (core 100 um wider, a row shorter, fe_valid moved 0.42 um, rst_n on Metal2, irq on the east edge or beyond 1960 um, scan_en off the edge, irq without a pin, a taller die, the base given as the design, a missing file): exit 1 each, naming the miss.
    * - scripts/check_floorplan.py (part of make ci)
      - Utilization, keep-outs, pin sides and the 1.95 mm bound, the west pin order of the interface, macro orientations and places in the array, and the supply layers.
      - The placed DEF with one time-deinterleaver bank turned from R0 to MX: "macro u_tdi/u_bank_0/u_macro in row 3 is MX, not R0", exit 1.
