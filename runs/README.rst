@@ -132,3 +132,39 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - DRC and LVS clean, no antenna net
      - 1,051,641
+   * - cts_base_02
+     - c77b90c (before its SRAM target of 1.2 ns)
+     - tree stage, then global routes
+     - -1.048 (global routes, before repair)
+     - -115.4
+     - -0.390 slow, -0.114 fast
+     - 0
+     - not routed
+     - 998,466
+   * - cts_base_03 (trials)
+     - 052ea96 and two variants
+     - tree stage and repair after it
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+   * - rebuild_01, base
+     - c77b90c
+     - full sign-off run
+     - +0.343
+     - 0.000
+     - +0.055
+     - 0
+     - DRC and LVS clean, no antenna net
+     - 1,021,874
+   * - rebuild_01, reduced
+     - c77b90c
+     - routed and extracted; stopped in its first ECO round
+     - -0.515
+     - -11.9
+     - +0.077 slow, -0.000 fast
+     - 0
+     - 0 (router), 2 antenna nets
+     - 1,028,496
