@@ -41,12 +41,12 @@ The plan was reviewed against the statement of work before design work started, 
      - The 2048x64 inputs need 0.82 to 1.06 ns of hold at the slow corner, and a pin-edge flop launches at about 0.36 ns, so hold fails by about 0.76 ns.
      - high
      - Each SRAM clock pin arrives ahead of every register at its pins by at least the input hold that the macro's Liberty gives, less the register's launch (clock plan). The tree aims 1.2 ns ahead of the registers' mean at slow.
-     - scripts/check_clocks.py on the final database of rebuild_01 with its extraction: every SRAM clock leads each register at its pins by 0.93 to 1.38 ns at slow and 0.37 to 0.63 ns at fast, inside the window that the clock plan derives from the macros' Liberty (from 0.72 or 0.81 ns at slow, 0.32 or 0.33 ns at fast), and no hold buffer drives an SRAM pin. Met.
+     - scripts/check_clocks.py on the final databases with their extraction. rebuild_01: every SRAM clock leads each register at its pins by 0.93 to 1.38 ns at slow and 0.37 to 0.63 ns at fast, inside the window that the clock plan derives from the macros' Liberty. rebuild_02, with a deeper tree: the pilot history and the previous-cell store fall short of it by up to 0.05 ns (implementation review I3). Hold at every SRAM pin meets sign-off in both runs. Open.
    * - R7
      - clk's tree is about 3 ns deep and s_axi_aclk's about 0.5 ns, so every crossing bit from s_axi_aclk to clk misses hold by about 2.4 ns.
      - medium
      - s_axi_aclk's tree is built to clk's latency, its registers within 0.3 ns of clk's mean arrival, by a delay at its root.
-     - scripts/check_clocks.py on the final database of rebuild_01: s_axi_aclk -0.005 ns from clk's mean at slow and -0.116 ns at fast, inside 0.3 ns. Crossing paths meet setup and hold at sign-off (runs/rebuild_01.rst).
+     - scripts/check_clocks.py on the final databases: s_axi_aclk -0.005 / -0.116 ns from clk's mean at slow / fast in rebuild_01 and -0.177 / -0.224 ns in rebuild_02, inside 0.3 ns. Crossing paths meet setup and hold at sign-off in both (runs/rebuild_01.rst, runs/rebuild_02.rst).
    * - R8
      - An 8-tap interpolator with full multipliers for every tap would take 1.4 to 1.9 times its estimate.
      - medium
@@ -103,32 +103,32 @@ The implementation of the base outline was reviewed against the plan after its f
      - The figures of the base outline came from stages run at several commits, with two ECO rounds run by hand in a copy of the build folder. They were not a rebuild that chip integration could repeat.
      - high
      - ``make signoff`` rebuilds both outlines from empty build folders at one commit, with pinned thread counts (9 for the base, 5 for the reduced outline beside it), and runs the sign-off command and the own checks on each. The README's figures come from that run.
-     - rebuild_01 (runs/rebuild_01.rst).
+     - rebuild_02 (runs/rebuild_02.rst): the base outline alone from an empty build folder at commit 052ea96 (OUTLINES=base); rebuild_01 ran both outlines side by side at c77b90c and was stopped in the reduced outline's ECO round.
    * - I2
      - The tree was built with each clock gate as a plain sink, and a routed-stage ECO put buf_8 beside 14 gates. At sign-off clk's skew was 2.57 ns at slow and 76 clock pins were over 150 ps at typical (worst 587 ps), on leaf nets that ran round the pilot history.
      - high
      - No logic band north of the array, so no leaf spans a macro. Each gate is placed among its registers before the tree, and the builder balances each gated subtree with the gate's insertion delay. The register skew bar is in the clock plan, and scripts/check_clocks.py measures it. No routed-stage ECO touches the clock trees.
-     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage), rebuild_01 (clocks check and scripts/check_clocks.py).
+     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage). Sign-off clocks passes in rebuild_02 (33 clock pins over 150 ps at typical in rebuild_01, on trunk nets that runs/cts_base_03.rst removes). scripts/check_clocks.py still fails the register skew bar in rebuild_02 (1.25 ns at slow, 0.52 ns at fast, against 0.80 and 0.40). Open.
    * - I3
      - 8 of 16 SRAM clock pins were outside 0.6 to 1.0 ns early at slow and 5 under 0.35 ns at fast, and the clock ECO buffered 765 SRAM pins.
      - high
      - The window is derived again from the macros' Liberty at slow and fast (clock plan), against every register at the SRAM's pins. Each SRAM clock is a tap of the tree aimed 1.2 ns ahead of its registers' mean at slow, with a buffer beside pins more than 250 um from the tap, and tuned on the global routes.
-     - rebuild_01 (scripts/check_clocks.py, and the count of buffers on SRAM pins).
+     - rebuild_01: every SRAM inside the window at both corners, no hold buffer on an SRAM pin. rebuild_02: 14 of 16 inside; the pilot history leads its earliest register by 0.763 ns at slow (0.81 needed) and 0.312 ns at fast (0.33), the previous-cell store by 0.271 ns at fast (0.32), and 22 hold buffers drive SRAM pins. Open.
    * - I4
      - 7 byte-mask pins of the pilot history broke the SRAM's 0.595 ns slew limit after routing, each driven by a buf_1 of placement repair, and no design-rule repair ran on the routed database.
      - medium
      - The flow reads run-time copies of the SRAM Liberty with pin slew limits at two thirds of the kit's, so every repair keeps that margin, and both ECO rounds on the routed database run design-rule repair before timing repair.
-     - rebuild_01 (electrical check).
+     - rebuild_02: electrical passes (19 of 19). In rebuild_01 the input slews passed and 40 SRAM outputs were over 64 fF, which led to the output limit in the Liberty copies.
    * - I5
      - route_base_03 moved the table store and the previous-cell store into row 2's open column, which cut the setup miss on the global routes from 4.65 to 1.76 ns, but was dropped after a routed run with an older ECO stage.
      - medium
      - The slot is kept, with the rest of the column under a soft blockage, and the north band is removed. The floorplan script checks the west stripe against the widest channel bus for either outline (467.4 um in the reduced outline against 288 um).
-     - cts_base_02 (global routes: -1.05 ns before repair), rebuild_01.
+     - cts_base_02, rebuild_01 and rebuild_02 (global routes: -1.03 and -1.05 ns before repair, met after it).
    * - I6
      - Cell area grew from 0.737 mm2 after scan insertion to 1.052 mm2 at the end (+43%), with 1,157 balance buffers in the tree and 765 SRAM pin buffers.
      - medium
      - The tree change removes most balance buffers and the SRAM pin buffers. scripts/added_cells.py counts added cells by cause and long-wire buffers by the bus they serve.
-     - rebuild_01 (breakdown of added cells).
+     - rebuild_01 and rebuild_02 (breakdown of added cells in their records). Balance buffers fell from 1,157 to 521; the SRAM pin buffers are gone; the long-wire and fanout buffers, which follow the netlist and the array, were not reduced.
    * - I7
      - Two mutant survivors had no known reason, and the testbench left 12 cells per checked mode 3 symbol unjudged because the update order of the Nc-1 column was open.
      - medium

@@ -203,7 +203,7 @@ rst_n and s_axi_aresetn each reset their own domain through a reset synchronizer
 Clock plan
 ~~~~~~~~~~
 
-clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels. Each clock gate is placed among the registers that it gates, and the tree builder builds a subtree under each gate and balances it against the rest of the tree with the gate's insertion delay, so gated and free registers end level without padding the free ones to the slowest gate. The insertion delay is about 4.6 ns at the slow corner (runs, cts_base_02). Four rules shape the tree.
+clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels. Each clock gate is placed among the registers that it gates, and the tree builder builds a subtree under each gate and balances it against the rest of the tree with the gate's insertion delay, so gated and free registers end level without padding the free ones to the slowest gate. No clock wire between two buffers is longer than 500 um, because longer trunk wires broke the clock-pin slew limit after routing (runs, rebuild_01). The insertion delay is about 5.5 ns at the slow corner (runs, rebuild_02). Four rules shape the tree.
 
 * Within each clock, the register clock pins arrive within 0.40 ns of one another at the fast corner and 0.80 ns at the slow corner, SRAM clock pins aside. Hold sets the fast figure. The shortest register-to-register path is a flop output wired straight to the next flop's D or SCD input. At the fast corner, with a 30 ps clock edge and a 4 fF load, sg13g2_sdfrbpq_1 switches 0.133 ns after its clock (0.126 ns with the 5% early derate) against a hold time of -0.094 ns, so such a path tolerates 0.126 + 0.094 - 0.05 = 0.17 ns of skew after the hold uncertainty. Hold repair may add one delay cell (sg13g2_dlygate4sd3_1, at least 0.24 ns at the fast corner) to a path between the extremes of the tree, which gives 0.41 ns, rounded down to 0.40 ns. The tree's delays at the slow corner are about twice those at the fast corner for the kit's buffers, so the same tree spreads about 0.80 ns there, which the slow corner's own hold tolerance (0.48 ns) and one delay cell also cover. Setup does not bind: timing repair after the tree works on propagated clocks, and 0.80 ns is 7% of the period.
 * Each SRAM clock pin arrives ahead of every register that feeds or captures the SRAM, by an advance within the window of the table below. Input hold sets the least advance. At the slow corner the 2048x64 and 1024x64 macros need 1.056 ns of hold on A_DIN and A_BM for a 0.23 ns clock edge at the macro (the 150 ps sign-off limit at typical, scaled by the kit's buffers) and the 72 ps edge that a register at the pins gives through the 20 um halo. That register's output follows its clock by at least 0.317 ns, or 0.301 ns derated, so the least advance is 1.056 + 0.05 - 0.301 = 0.81 ns. The 1024x16 and 256x16 macros are limited by 0.978 ns of hold on A_ADDR instead. At the fast corner the same terms are 0.406 ns of hold (0.392 ns on the smaller macros) for a 0.10 ns clock edge, against a launch of 0.135 ns. Read hold sets the greatest advance, which is 0.95 times the SRAM's least clock to output, less the read register's hold time (-0.18 ns at slow, -0.08 ns at fast) and the hold uncertainty. The 256x16 at the fast corner, with 1.81 ns clock to output, has the narrowest window. No other SRAM path limits the advance. The read path (9.09 ns clock to output for the 2048x64 at the slow corner, 9.55 ns derated) keeps 0.96 ns of setup slack into the read register with no advance and gains the advance on top, and input setup keeps over 9.8 ns.

@@ -168,3 +168,12 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - 0 (router), 2 antenna nets
      - 1,028,496
+   * - rebuild_02, base
+     - 052ea96
+     - full sign-off run
+     - +0.290
+     - 0.000
+     - +0.056
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS
+     - 1,050,093
