@@ -92,7 +92,7 @@ The project's own checks on the final database: the scan shift passes through al
 
 The other 14 SRAMs lead each of their registers by 0.87 to 1.87 ns at slow. The tree stage had met the skew bar on placement estimates (0.780 / 0.398 ns). Routed, the spread grew by half at slow. The earliest register at both corners is u_tmcc.previous_word[3], one of the registers at the previous-cell store in row 2's third column, which is also one of the two SRAMs short of their window; which branches the latest registers hang from, and where the tree stage's wire buffers went, has not been traced. Sign-off's hold check passes at every SRAM pin all the same, with 22 hold buffers there. Balancing on the routed clock nets, or a tree stage that balances after the wire repair with the routed layers' capacitance, are the next steps; neither has been run.
 
-Sign-off run (``signoff run signoff/busselton_mer.toml -j 12 --record``, 48 minutes)::
+Sign-off run (``signoff run signoff/busselton_mer.toml -j 12 --record``, 48 minutes; ``make signoff`` then ran the own checks and ended with exit status 2, because scripts/check_clocks.py failed as below)::
 
   PASS  electrical   19 of 19 items passed
   PASS  slack        36 of 36 items passed
