@@ -12,7 +12,7 @@ Figures of the base outline come from rebuild_02 (runs/rebuild_02.rst): `make si
 
 | Target | Specification | Base outline, measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS busselton_mer: 29 checks passed, none open; 4 not applicable (frozen, rebuilt, levels, faults) | rebuild_02 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS busselton_mer: 29 checks passed, none open; not applicable: frozen, rebuilt, levels, faults, record | rebuild_02 |
 | Core clock | 89.40 MHz (11.186 ns), every corner with 5% OCV, 0.34 ns setup uncertainty, extracted parasitics | setup met in both modes at every corner, worst +0.290 ns | rebuild_02 sign-off (slack, 36 of 36) |
 | AXI4-Lite clock | 44.70 MHz, synchronous to the core clock, 0.5 ns of pin skew allowed between the clocks | met with the core clock | rebuild_02 |
 | Hold | met at every corner in both modes | met at every corner in both modes, worst +0.056 ns | rebuild_02 |
