@@ -121,6 +121,64 @@ proc write_stage {name} {
   write_sdc -no_timestamp $build/$name.sdc
 }
 
+# Setup repair can string single-fanout rebuffer cells in a row on a side path and later fail on that path:
+# the reduced outline's placement repair left chains of 9 to 49 sg13g2_buf_1 (runs/reduced_01.rst), each
+# path then carrying up to 4 ns of buffer delay. One buffer isolates a load, so a chain is delay only: chains
+# of chain_limit or more go, and the repair runs again. The base's longest chain is 5 (rebuild_02) and
+# stays; the limit is set between the two from those counts.
+set chain_limit 6
+proc buffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set previous [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]]} continue
+    set load [[lindex $loads 0] getInst]
+    if {[string match rebuffer* [$load getName]]} {
+      dict set next $name [$load getName]
+      dict set previous [$load getName] $name
+    }
+  }
+  set chains {}
+  dict for {head -} $next {
+    if {[dict exists $previous $head]} continue
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] >= $min_length} { lappend chains $chain }
+  }
+  return $chains
+}
+
+# removes the chains and says how many cells went; remove_buffers with no name strips every buffer,
+# the clock trees too, so it is called only with names that are all found
+proc remove_buffer_chains {stage} {
+  global build chain_limit
+  set chains [buffer_chains $chain_limit]
+  set names [concat {*}$chains]
+  foreach name $names {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} { error "buffer chain cell $name not found" }
+  }
+  if {[llength $names]} { remove_buffers {*}$names }
+  set line [format "%-12s removed %d rebuffer cells in %d chains of %d or more (lengths %s)" $stage \
+    [llength $names] [llength $chains] $chain_limit [lsort -integer -decreasing [lmap chain $chains {llength $chain}]]]
+  puts $line
+  set file [open $build/reports/buffer_chains.txt a]
+  puts $file $line
+  close $file
+  return [llength $names]
+}
+
 # figures after a stage, printed and kept in reports/figures.txt
 proc report_figures {stage {extra ""}} {
   global build

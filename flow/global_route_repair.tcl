@@ -21,6 +21,10 @@ estimate_parasitics -global_routing
 report_figures 13_design
 
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
+if {[remove_buffer_chains 13_timing]} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 global_route -start_incremental
 detailed_placement

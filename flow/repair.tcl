@@ -19,6 +19,10 @@ set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+if {[remove_buffer_chains 8_repair]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+}
 
 # timing repair can leave a slow edge behind where it moved a driver
 repair_design -slew_margin 10 -max_wire_length 400
