@@ -140,8 +140,8 @@ signoff-early: $(BUILD_DIR)/7_legal.odb
 
 # every stage of both outlines again from clean build folders, then the full sign-off runs and the own
 # checks; the reduced outline starts from the base's stitched database and runs beside the base
-BASE_THREADS ?= 9
-REDUCED_THREADS ?= 5
+BASE_THREADS ?= 8
+REDUCED_THREADS ?= 7
 OUTLINES ?= base reduced
 .PHONY: signoff signoff-base signoff-reduced-threads
 signoff:

@@ -134,3 +134,111 @@ proc report_clock_windows {title} {
   }
   puts $report [format "  s_axi_aclk offset from clk mean, slow / fast: %+.3f / %+.3f ns" {*}[axi_offset]]
 }
+
+# clk's register clock pins, with their slow and fast arrivals: database pin -> {slow fast}
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [register_clock_pins clk] { dict set arrivals [sta::sta_to_db_pin $pin] [arrival $pin] }
+  return $arrivals
+}
+
+proc percentile {values fraction} {
+  set values [lsort -real $values]
+  lindex $values [expr {min([llength $values] - 1, int($fraction * [llength $values]))}]
+}
+
+# clk's register clock pins below an instance of the clock tree
+proc registers_below {inst} {
+  global below_cache arrivals
+  set name [$inst getName]
+  if {[info exists below_cache($name)]} { return $below_cache($name) }
+  set found {}
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach iterm [clock_loads [$output getNet]] {
+      if {[dict exists $arrivals $iterm]} {
+        lappend found $iterm
+      } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend found {*}[registers_below [$iterm getInst]]
+      }
+    }
+  }
+  set below_cache($name) $found
+  return $found
+}
+
+# Late tail of clk's registers on the global routes. The tree stage balances on placement estimates; on the
+# global routes of rebuild_02 two gated groups (u_tdi's symbol registers and 40 coefficient registers, 0.9%
+# of all) stood 0.2 to 0.5 ns after the rest at slow, and the spread grew further once routed. Here the
+# delay cells that the tree stage put above each late register (its balance buffers clock_pad_* and the
+# builder's delaybuf_*) are taken out, nearest the register first, while every register below the cell
+# stays at or above the median at both corners, until the register is inside the window. Each cell's step
+# is its own delay on the global routes. The window is the clock plan's skew bar less the spread of each
+# register's growth from the global routes to the routed database in rebuild_02 (1st to 99th percentile:
+# 0.34 ns at slow, 0.19 ns at fast), measured from the 0.5th percentile (runs/rebuild_03.rst).
+proc trim_late_registers {window_slow window_fast} {
+  global block below_cache arrivals report
+  array unset below_cache
+  set arrivals [register_arrivals]
+  set slow_values [lmap {pin pair} $arrivals {lindex $pair 0}]
+  set fast_values [lmap {pin pair} $arrivals {lindex $pair 1}]
+  set median_slow [percentile $slow_values 0.5]
+  set median_fast [percentile $fast_values 0.5]
+  set limit_slow [expr {[percentile $slow_values 0.005] + $window_slow}]
+  set limit_fast [expr {[percentile $fast_values 0.005] + $window_fast}]
+  puts $report [format "clk registers on the global routes: spread %.3f / %.3f ns; window up to %.3f / %.3f ns (median %.3f / %.3f)" \
+    [expr {[percentile $slow_values 1] - [percentile $slow_values 0]}] [expr {[percentile $fast_values 1] - [percentile $fast_values 0]}] \
+    $limit_slow $limit_fast $median_slow $median_fast]
+  set late {}
+  dict for {pin pair} $arrivals {
+    lassign $pair slow fast
+    set excess [expr {max($slow - $limit_slow, ($fast - $limit_fast) * $window_slow / $window_fast)}]
+    if {$excess > 0} { lappend late [list $pin $excess] }
+  }
+  set removed 0
+  set left 0
+  foreach entry [lsort -real -decreasing -index 1 $late] {
+    set pin [lindex $entry 0]
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+      lassign [dict get $arrivals $pin] slow fast
+      if {$slow <= $limit_slow && $fast <= $limit_fast} break
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set name [$inst getName]
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+      if {$input eq "NULL"} break
+      set next [$input getNet]
+      if {![string match clock_pad_* $name] && ![string match delaybuf_* $name]} { set net $next; continue }
+      lassign [arrival [get_pins $name/A]] in_slow in_fast
+      lassign [arrival [get_pins $name/X]] out_slow out_fast
+      set step_slow [expr {$out_slow - $in_slow}]
+      set step_fast [expr {$out_fast - $in_fast}]
+      set below [registers_below $inst]
+      set keep [expr {![llength $below]}]
+      foreach other $below {
+        lassign [dict get $arrivals $other] other_slow other_fast
+        if {$other_slow - $step_slow < $median_slow || $other_fast - $step_fast < $median_fast} { set keep 1; break }
+      }
+      if {!$keep} {
+        foreach other $below {
+          lassign [dict get $arrivals $other] other_slow other_fast
+          dict set arrivals $other [list [expr {$other_slow - $step_slow}] [expr {$other_fast - $step_fast}]]
+        }
+        bypass_buffer $inst
+        incr removed
+      }
+      set net $next
+    }
+    lassign [dict get $arrivals $pin] slow fast
+    if {$slow > $limit_slow || $fast > $limit_fast} { incr left }
+  }
+  set slow_values [lmap {pin pair} $arrivals {lindex $pair 0}]
+  set fast_values [lmap {pin pair} $arrivals {lindex $pair 1}]
+  puts $report [format "  %d late registers, %d delay cells taken out, %d registers left outside; predicted spread %.3f / %.3f ns" \
+    [llength $late] $removed $left [expr {[percentile $slow_values 1] - [percentile $slow_values 0]}] \
+    [expr {[percentile $fast_values 1] - [percentile $fast_values 0]}]]
+  return $removed
+}

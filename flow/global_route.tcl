@@ -114,6 +114,17 @@ proc pin_delays {name} {
 
 
 
+# clk's late registers first, in a round of their own, so that the SRAM tuning below measures the result
+refresh_routes
+global_route -start_incremental
+trim_late_registers 0.45 0.20
+global_route -end_incremental -congestion_report_file $build/reports/congestion_trim.rpt
+refresh_routes
+set arrivals [register_arrivals]
+puts $report [format "  after the round: spread %.3f / %.3f ns" \
+  [expr {[percentile [lmap {pin pair} $arrivals {lindex $pair 0}] 1] - [percentile [lmap {pin pair} $arrivals {lindex $pair 0}] 0]}] \
+  [expr {[percentile [lmap {pin pair} $arrivals {lindex $pair 1}] 1] - [percentile [lmap {pin pair} $arrivals {lindex $pair 1}] 0]}]]
+
 refresh_routes
 set banks [sram_banks]
 global_route -start_incremental
