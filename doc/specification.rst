@@ -243,6 +243,8 @@ clk's tree serves the whole block, from the north pin down the west stripe and e
 
 Every leaf buffer drives at most eight sinks, the fanout limit of the kit's Liberty, and every port register is placed near its pin so that port budgets count from the mean arrival.
 
+The tree is built and balanced on placement estimates, and routing moves the arrivals: in rebuild_02 the spread of clk's registers was 0.78 / 0.40 ns (slow / fast) at the tree stage, 0.84 / 0.43 ns on the global routes and 1.25 / 0.52 ns routed. Two corrections therefore follow on the global routes, before timing repair there. First, clk's late registers are brought into a window above the 0.5th percentile of the arrivals by taking out the tree stage's delay cells above them, nearest the register first, as long as every register below such a cell stays at or above the median at both corners. The window is the skew bar less the spread of the registers' own growth from the global routes to the routed database (1st to 99th percentile in rebuild_02: 0.34 ns at slow, 0.19 ns at fast), so 0.45 ns at slow and 0.20 ns at fast. Second, each SRAM clock is measured against its registers and moved to its advance, and s_axi_aclk's root delay is sized again.
+
 Floorplan
 ---------
 
