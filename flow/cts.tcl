@@ -46,7 +46,11 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 # trunk nets of 1.4 mm between its buffers came out at 200 to 650 ps of slew at typical, where
 # sign-off allows 150 ps (runs/rebuild_01.rst). The limit is set here instead.
 repair_clock_nets -max_wire_length 500
-detailed_placement
+# The builder puts s_axi_aclk's delay buffers between its north pin and its registers. In the reduced
+# outline, where those registers stood in channel 1, one of them (delaybuf_1_s_axi_aclk) had no free site
+# within the legalizer's default reach of 500 sites and 100 rows (DPL-0036, rebuild_03's first start); with
+# the reach widened for this legalization only, its largest move was 2,050 um.
+detailed_placement -max_displacement {3000 300}
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
