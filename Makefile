@@ -140,7 +140,10 @@ signoff-early: $(BUILD_DIR)/7_legal.odb
 
 # every stage of both outlines again from clean build folders, then the full sign-off runs and the own
 # checks; the reduced outline starts from the base's stitched database and runs beside the base
-BASE_THREADS ?= 8
+# The tree stage's result follows the thread count: the base's tree at 12 threads (rebuild_02) spread its
+# registers over 0.84 ns on the global routes, at 8 threads over 2.5 ns (rebuild_03's second start), so the
+# base keeps 12. The two together ask 19 threads of the machine's 15 cores.
+BASE_THREADS ?= 12
 REDUCED_THREADS ?= 7
 OUTLINES ?= base reduced
 .PHONY: signoff signoff-base signoff-reduced-threads
