@@ -102,7 +102,7 @@ The implementation of the base outline was reviewed against the plan after its f
    * - I1
      - The figures of the base outline came from stages run at several commits, with two ECO rounds run by hand in a copy of the build folder. They were not a rebuild that chip integration could repeat.
      - high
-     - ``make signoff`` rebuilds both outlines from empty build folders at one commit, with pinned thread counts (12 for the base, 7 for the reduced outline beside it), and runs the sign-off command and the own checks on each. The README's figures come from that run.
+     - ``make signoff`` rebuilds both outlines from empty build folders at one commit, with pinned thread counts (8 for the base, 7 for the reduced outline beside it), and runs the sign-off command and the own checks on each. The README's figures come from that run.
      - rebuild_02 (runs/rebuild_02.rst): the base outline alone from an empty build folder at commit 052ea96 (OUTLINES=base); rebuild_01 ran both outlines side by side at c77b90c and was stopped in the reduced outline's ECO round.
    * - I2
      - The tree was built with each clock gate as a plain sink, and a routed-stage ECO put buf_8 beside 14 gates. At sign-off clk's skew was 2.57 ns at slow and 76 clock pins were over 150 ps at typical (worst 587 ps), on leaf nets that ran round the pilot history.

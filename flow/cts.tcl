@@ -48,9 +48,14 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 repair_clock_nets -max_wire_length 500
 # The builder puts s_axi_aclk's delay buffers between its north pin and its registers. In the reduced
 # outline, where those registers stood in channel 1, one of them (delaybuf_1_s_axi_aclk) had no free site
-# within the legalizer's default reach of 500 sites and 100 rows (DPL-0036, rebuild_03's first start); with
-# the reach widened for this legalization only, its largest move was 2,050 um.
-detailed_placement -max_displacement {3000 300}
+# within the legalizer's default reach of 500 sites and 100 rows (DPL-0036, rebuild_03's first start). The
+# legalization runs again with a reach of 3,000 sites and 300 rows only where the default one fails, since
+# the wider reach also places the other cells differently (the base's tree then spread 1.54 ns at slow
+# against 0.78, rebuild_03's second start).
+if {[catch {detailed_placement} message]} {
+  puts "legalization within the default reach failed ($message); again with a reach of 3000 sites and 300 rows"
+  detailed_placement -max_displacement {3000 300}
+}
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

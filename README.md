@@ -60,6 +60,6 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow from synthesis through global placement with its own checks (every endpoint constrained, every constraint matching, macros legal, every supply pin connected, and the floorplan and pin targets in scripts/check_floorplan.py), and the sign-off command's early checks on the placed database; then the same for the reduced outline from the base's stitched database, with scripts/check_outline.py (starting utilization, pins at the base's coordinates). `make place` runs the base flow through detailed placement. `make route gds` carries it through the clock trees and their repair, global routing with the clock tuning and timing repair on the global routes, detailed routing, two scripted ECO rounds on the routed database (flow/eco.tcl: design-rule and timing repair on the layout's own extraction), fill and the GDS. `make signoff` rebuilds both outlines from empty build folders, the reduced one beside the base from its stitched database (BASE_THREADS 12, REDUCED_THREADS 7; `OUTLINES=base` rebuilds the base alone), and runs the whole sign-off and the own checks on each. `make handoff` writes the views for chip integration from an outline's final database. The project's own checks beside the sign-off command are `make check-four-state`, `make check-scan-shift`, `make check-clocks` and `make check-outline` (doc/verification.rst). `python3 model/generate_cases.py` rebuilds the bench's inputs in tests/cases from the reference model, and scripts/added_cells.py counts the cells added after scan insertion by cause.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow from synthesis through global placement with its own checks (every endpoint constrained, every constraint matching, macros legal, every supply pin connected, and the floorplan and pin targets in scripts/check_floorplan.py), and the sign-off command's early checks on the placed database; then the same for the reduced outline from the base's stitched database, with scripts/check_outline.py (starting utilization, pins at the base's coordinates). `make place` runs the base flow through detailed placement. `make route gds` carries it through the clock trees and their repair, global routing with the clock tuning and timing repair on the global routes, detailed routing, two scripted ECO rounds on the routed database (flow/eco.tcl: design-rule and timing repair on the layout's own extraction), fill and the GDS. `make signoff` rebuilds both outlines from empty build folders, the reduced one beside the base from its stitched database (BASE_THREADS 8, REDUCED_THREADS 7, which together fill the build machine's 15 cores; `OUTLINES=base` rebuilds the base alone), and runs the whole sign-off and the own checks on each. `make handoff` writes the views for chip integration from an outline's final database. The project's own checks beside the sign-off command are `make check-four-state`, `make check-scan-shift`, `make check-clocks` and `make check-outline` (doc/verification.rst). `python3 model/generate_cases.py` rebuilds the bench's inputs in tests/cases from the reference model, and scripts/added_cells.py counts the cells added after scan insertion by cause.
 
 Tools the project needs, all as installed on the build machine: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` (standard cells and SRAM macros). build/ is a scratch folder; nothing under it is committed.
