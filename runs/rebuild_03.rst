@@ -1,0 +1,84 @@
+rebuild_03: both outlines from an empty build folder (commit b19bb3a)
+=====================================================================
+
+Inputs: commit b19bb3a, cloned alone, ``make signoff``: the base outline's stages through global placement
+at 8 threads, then the base (8 threads) and the reduced outline (7 threads, from the base's stitched
+database) side by side, each to the GDS, its full sign-off run (``--record``) and the own checks. The two
+thread counts fill the build machine's 15 cores. Three earlier starts of the same target stopped, as below.
+
+Against rebuild_02 (base) and rebuild_01 (reduced), the flow has three changes:
+
+* the repair stages remove chains of six or more setup-repair buffers and repair again
+  (runs/reduced_01.rst);
+* on the global routes, before the SRAM tuning, clk's late registers are brought into a window of 0.45 ns
+  at slow and 0.20 ns at fast above the 0.5th percentile of the arrivals, by taking out the tree stage's
+  delay cells above them (clock plan; the trial below);
+* where the legalization after the tree stage's clock wire repair fails within the default reach, it runs
+  again with a reach of 3,000 sites and 300 rows (the first three starts below).
+
+Before the run
+--------------
+
+Trial of the register trim, on rebuild_02's 12_shift database at commit 799e151's global-route stage
+(7 threads; the stage's timing figures came out identical to rebuild_02's at 12 threads: -1.047 ns,
+TNS -105.0, hold -0.042 / -0.039 ns, no overflow). reports/clock_tune.txt, with the trial's window of
+0.50 / 0.25 ns::
+
+  clk registers on the global routes: spread 0.842 / 0.432 ns; window up to 6.023 / 2.622 ns (median 5.663 / 2.448)
+    61 late registers, 13 delay cells taken out, 40 registers left outside; predicted spread 0.532 / 0.300 ns
+    after the round: spread 0.556 / 0.308 ns
+
+The 40 registers left outside are the 40 coefficient registers below u_regs.g_coefficient[21]'s gate
+(6.064 ns at slow), whose delay cells also serve registers below the median. Each register's growth from
+the global routes (rebuild_02's 13_repair database, scratch measurement without derates) to the routed
+database (scripts/check_clocks.py on rebuild_02's final extraction) spread over 0.34 ns at slow and 0.19 ns
+at fast between the 1st and 99th percentiles, with the largest growth (0.52 ns at slow) at
+u_fdi.read_address and its neighbours below u_fdi.u_gate_sequence, whose gate is fed across the 1.38 mm
+gap between macro columns. Adding each register's rebuild_02 growth to its arrival after the trial's trim
+predicts a routed spread of 0.78 ns at slow and 0.43 ns at fast; the window was then set to the bar less
+that growth spread, 0.45 / 0.20 ns, for the run.
+
+First start, at commit 799e151 (8 and 7 threads): the reduced outline's tree stage stopped in the
+legalization after the clock wire repair::
+
+  [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+  [INFO DPL-0035]  delaybuf_1_s_axi_aclk
+  [ERROR DPL-0036] Detailed placement failed.
+
+In the reduced outline s_axi_aclk's registers stand in channel 1, and the tree builder put the delay
+buffers of its root between the north pin and those registers. The stage run again in a scratch folder on
+that start's placement with the legalizer's reach widened to 3,000 sites and 300 rows completed (largest
+move 2,050 um, eleven clk balance rounds). The change was committed as be8536a and the run started again
+from an empty build folder; the base had finished its tree and chains' hold stages in the first start.
+
+Second start, at commit be8536a (8 and 7 threads), stopped by hand after the global-route stage of both
+outlines. The base's tree came out unlike rebuild_02's (reports/clock_tree.txt)::
+
+  clk        slow registers  7504  insertion mean 5.848  min 5.724  max 7.266  skew 1.542 ns
+  clk        fast registers  7504  insertion mean 2.535  min 2.436  max 3.240  skew 0.805 ns
+
+against 0.780 / 0.398 ns in rebuild_02; repair after the tree left setup at -0.043 ns and hold at -0.395 /
+-0.736 ns (rebuild_02: met). On the global routes (reports/clock_tune.txt)::
+
+  clk registers on the global routes: spread 2.501 / 1.381 ns; window up to 6.233 / 2.704 ns (median 5.936 / 2.558)
+    1080 late registers, 81 delay cells taken out, 1036 registers left outside; predicted spread 2.501 / 1.381 ns
+
+882 of the late registers were u_tdi's, up to 8.23 ns at slow. The latest, u_tdi.symbol_frame, hangs from
+u_tdi.u_gate_symbol, which stood in the gap between macro columns 2 and 3 at (2488, 2620) um with its
+registers in channels 1 and 2; its branch runs west to x = 815 um, east to 2476 um and back to 1699 um
+through wire buffers of the clock wire repair, and the trim cannot take that back. The reduced outline's
+tree at 7 threads spread 1.81 / 0.97 ns at the tree stage and 1.71 / 1.12 ns on the global routes (1.64 / 1.13 ns after the trim, which took out 15 cells).
+
+Third start, at commit efec68b, with the base at 12 threads, stopped by hand after the tree stage: the
+base's figures after the tree were the second start's to the last digit (setup -3.588 ns, TNS -143.684,
+hold -1.545 / -0.866 ns), not rebuild_02's (-2.342 ns, -112.946, -0.822 / -0.651), so the thread count was
+not the cause. Of the flow changes since rebuild_02, the chain removal took nothing out of the base
+(reports/buffer_chains.txt: none of six or more at placement or after the tree), which leaves the wider
+legalization reach: it places every cell differently, not only the one that failed, and the tree
+built on that placement is the one above. Commit b19bb3a runs the wider reach only where the default
+legalization fails (the reduced outline) and returns to 8 and 7 threads.
+
+Stage times
+-----------
+
+(filled in from the run)
