@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, in two rounds, by reviewers who had no part in the plan. The first round covered ordinary operation, limits and mode changes, and budgets. The second round was a reading of the plan and the requirements with no runs. Every finding below was fixed in the specification before the RTL was written. The last column names the bench run (doc/verification.rst) or flow run (runs/) that covers the finding.
+The plan was reviewed against the statement of work before design work started, in two rounds. The first round covered ordinary operation, limits and mode changes, and budgets. The second round was a reading of the plan and the requirements with no runs. Every finding below was fixed in the specification before the RTL was written. The last column names the bench run (doc/verification.rst) or flow run (runs/) that covers the finding.
 
 .. list-table:: First round
    :header-rows: 1

@@ -81,4 +81,131 @@ legalization fails (the reduced outline) and returns to 8 and 7 threads.
 Stage times
 -----------
 
-(filled in from the run)
+Wall times of each stage (s), with both outlines running side by side from the base's global placement on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base (8 threads)
+     - Reduced (7 threads)
+   * - synthesis, scan, floorplan to grid
+     - 47, 2, 12
+     - (base's)
+   * - floorplan to grid of the reduced outline
+     - 
+     - 14
+   * - global placement
+     - 71
+     - 33
+   * - placement repair, detailed placement
+     - 214, 6
+     - 221, 5
+   * - tree
+     - 479
+     - 499
+   * - repair after the tree, chains' hold
+     - 199, 37
+     - 210, 36
+   * - global routes with the clock tuning
+     - 212
+     - 279
+   * - repair on the global routes, chains' hold and antennas
+     - 274, 94
+     - 570, 101
+   * - detailed routing
+     - 2,170
+     - 2,719
+   * - first and second ECO rounds
+     - 1,377, 417
+     - REDUCED_ECO
+   * - fill and views
+     - 80
+     - REDUCED_FINAL
+
+The base took 95 minutes from the start to its GDS.
+
+Base outline
+------------
+
+.. list-table:: Flow figures (slow corner unless named; the flow's own estimates and extraction)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ns)
+     - Hold WNS, slow / fast (ns)
+     - Cell area (um2)
+   * - tree, before repair (as rebuild_02)
+     - -2.342 / -112.9
+     - -0.822 / -0.651
+     - 989,570
+   * - after repair (as rebuild_02)
+     - +0.033 / 0
+     - +0.081 / +0.033
+     - 1,018,281
+   * - global routes, before repair (no overflow; as rebuild_02)
+     - -1.047 / -105.0
+     - -0.042 / -0.039
+     - 1,018,444
+   * - after repair on the global routes
+     - +0.135 / 0
+     - +0.062 / +0.025
+     - 1,039,310
+   * - routed and extracted (no router violation, 2 antenna nets)
+     - +0.393 / 0
+     - +0.006 / +0.023
+     - 1,040,001
+   * - first ECO round, start (own extraction)
+     - +0.406 / 0
+     - +0.008 / -0.186 (TNS -11.1)
+     - 1,040,001
+   * - first ECO round
+     - -0.045 / -0.200
+     - +0.158 / +0.015
+     - 1,046,617
+   * - second ECO round (43 nets rerouted, no router violation, no antenna net)
+     - +0.111 / 0
+     - +0.167 / +0.019
+     - 1,046,961
+
+Up to the global routes the base's figures are rebuild_02's to the last digit: the chain removal found no
+chain of six or more (reports/buffer_chains.txt), and the tree stage's legalization succeeded within the
+default reach. The trim on the global routes (reports/clock_tune.txt)::
+
+  clk registers on the global routes: spread 0.842 / 0.432 ns; window up to 5.973 / 2.572 ns (median 5.663 / 2.448)
+    90 late registers, 18 delay cells taken out, 69 registers left outside; predicted spread 0.532 / 0.300 ns
+    after the round: spread 0.556 / 0.308 ns
+
+No SRAM clock left its tuning window on the global routes, and s_axi_aclk's root chain lost one buffer.
+The repair stage's fresh session on the same database read a spread of 0.741 / 0.308 ns (scratch
+measurement on 13_repair without derates), with u_tdi's symbol registers back at 6.25 ns at slow, and the
+routed spread grew from there; why the trimmed group came back between the two sessions (the stored global
+routes of the nets that the trim merged are one candidate) was not traced. Each register's growth from
+13_repair to the routed database spread over 0.33 ns at slow (1st to 99th percentile; largest 0.57 ns at
+u_fdi.read_address, below u_fdi.u_gate_sequence) and 0.19 ns at fast, as in rebuild_02.
+
+scripts/check_clocks.py on the final database and its extraction::
+
+  clk               7504    5.654    5.923    6.751    1.098  u_tmcc.previous_word[3]$_DFF_PN0_, u_tdi.symbol_length[0]$_DFF_PN0_
+  s_axi_aclk          98    5.586    5.646    5.697    0.111  u_regs.u_slave.slave_error$_DFFE_PN0P_, u_regs.access_strobe[0]$_DFF_P_
+  s_axi_aclk registers against clk: -0.277 ns (limit 0.3 ns)
+  FAIL: slow: clk register skew 1.098 ns, over 0.8 ns
+  FAIL: slow: u_pilot.u_history.u_macro clock is only 0.762 ns ahead of its earliest register, under 0.81 ns
+  FAIL: fast: clk register skew 0.474 ns, over 0.4 ns
+  FAIL: fast: u_pilot.u_history.u_macro clock is only 0.311 ns ahead of its earliest register, under 0.33 ns
+  FAIL: fast: u_tmcc.u_prev.u_macro clock is only 0.261 ns ahead of its earliest register, under 0.32 ns
+
+Against rebuild_02 the register skew fell from 1.250 / 0.515 ns to 1.098 / 0.474 ns; the earliest and latest
+registers are the same groups (u_tmcc.previous_word at the previous-cell store, u_tdi's symbol registers),
+and the same two SRAMs stay short of their least advance by up to 0.06 ns.
+
+Cells added after scan insertion, by cause (scripts/added_cells.py on the final database): long wires 6,359
+(120,320 um2), fanout limit 5,403 (40,748), clock trees 2,816 (85,540), hold 2,396 (39,126), of which 11 drive
+an SRAM pin, tie cells 2,228 (16,170), the rest 789 (7,596); 19,991 cells and 309,500 um2 in all.
+
+BASE_SIGNOFF
+
+Reduced outline
+---------------
+
+REDUCED_PART

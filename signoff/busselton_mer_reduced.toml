@@ -2,13 +2,13 @@ include = "signoff/busselton_mer_reduced.limits.toml"
 design = "design.json"
 patience = 4
 
+# s_axi_aclk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "s_axi_aclk"]]
+
 # build folders: the base outline's and this one's
 [vars]
 base = "build/busselton_mer"
 build = "build/busselton_mer_reduced"
-
-# s_axi_aclk is clk divided by two outside the block, rising edges aligned
-related_clocks = [["clk", "s_axi_aclk"]]
 
 # synth is the base's netlist, which the floorplan stage copies
 [files]
