@@ -1,5 +1,6 @@
 # hand-off views for chip integration, from the final database and its extraction
-HANDOFF_LEVEL ?= $(if $(filter reduced,$(OUTLINE)),$(DESIGN)_reduced,$(DESIGN))
+# set here, not taken from the environment, since the reduced outline's make runs inside the base's, which exports its own
+HANDOFF_LEVEL = $(if $(filter reduced,$(OUTLINE)),$(DESIGN)_reduced,$(DESIGN))
 HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_NAME := $(HANDOFF)/$(HANDOFF_LEVEL)
 HANDOFF_CORNERS := slow typical fast
