@@ -103,17 +103,17 @@ The implementation of the base outline was reviewed against the plan after its f
      - The figures of the base outline came from stages run at several commits, with two ECO rounds run by hand in a copy of the build folder. They were not a rebuild that chip integration could repeat.
      - high
      - ``make signoff`` rebuilds both outlines from empty build folders at one commit, with pinned thread counts (8 for the base, 7 for the reduced outline beside it), and runs the sign-off command and the own checks on each. The README's figures come from that run.
-     - rebuild_02 (runs/rebuild_02.rst): the base outline alone from an empty build folder at commit 052ea96 (OUTLINES=base); rebuild_01 ran both outlines side by side at c77b90c and was stopped in the reduced outline's ECO round.
+     - rebuild_03 (runs/rebuild_03.rst): both outlines side by side from an empty build folder at commit b19bb3a, the base to SIGNOFF PASS and the reduced outline to SIGNOFF PASS (its sign-off run repeated after a configuration fix). Earlier: rebuild_02 (the base alone at 052ea96) and rebuild_01 (both at c77b90c, stopped in the reduced outline's ECO round).
    * - I2
      - The tree was built with each clock gate as a plain sink, and a routed-stage ECO put buf_8 beside 14 gates. At sign-off clk's skew was 2.57 ns at slow and 76 clock pins were over 150 ps at typical (worst 587 ps), on leaf nets that ran round the pilot history.
      - high
      - No logic band north of the array, so no leaf spans a macro. Each gate is placed among its registers before the tree, and the builder balances each gated subtree with the gate's insertion delay. The register skew bar is in the clock plan, and scripts/check_clocks.py measures it. No routed-stage ECO touches the clock trees.
-     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage). Sign-off clocks passes in rebuild_02 (33 clock pins over 150 ps at typical in rebuild_01, on trunk nets that runs/cts_base_03.rst removes). scripts/check_clocks.py still fails the register skew bar in rebuild_02 (1.25 ns at slow, 0.52 ns at fast, against 0.80 and 0.40). Open.
+     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage). Sign-off clocks passes in rebuild_02 (33 clock pins over 150 ps at typical in rebuild_01, on trunk nets that runs/cts_base_03.rst removes). scripts/check_clocks.py fails the register skew bar in all three rebuilds: 0.99 / 0.51 ns (rebuild_01), 1.25 / 0.52 ns (rebuild_02) and, with late registers trimmed on the global routes, 1.10 / 0.47 ns (rebuild_03), against 0.80 and 0.40; the reduced outline 1.94 / 1.04 ns in rebuild_03. Open, in signoff/pending.
    * - I3
      - 8 of 16 SRAM clock pins were outside 0.6 to 1.0 ns early at slow and 5 under 0.35 ns at fast, and the clock ECO buffered 765 SRAM pins.
      - high
      - The window is derived again from the macros' Liberty at slow and fast (clock plan), against every register at the SRAM's pins. Each SRAM clock is a tap of the tree aimed 1.2 ns ahead of its registers' mean at slow, with a buffer beside pins more than 250 um from the tap, and tuned on the global routes.
-     - rebuild_01: every SRAM inside the window at both corners, no hold buffer on an SRAM pin. rebuild_02: 14 of 16 inside; the pilot history leads its earliest register by 0.763 ns at slow (0.81 needed) and 0.312 ns at fast (0.33), the previous-cell store by 0.271 ns at fast (0.32), and 22 hold buffers drive SRAM pins. Open.
+     - rebuild_01: every SRAM inside the window at both corners, no hold buffer on an SRAM pin. rebuild_02: 14 of 16 inside; the pilot history leads its earliest register by 0.763 ns at slow (0.81 needed) and 0.312 ns at fast (0.33), the previous-cell store by 0.271 ns at fast (0.32), and 22 hold buffers drive SRAM pins. rebuild_03: the same two SRAMs up to 0.06 ns short, 11 hold buffers on SRAM pins; the reduced outline has 5 SRAMs short (down to 0.16 ns at fast against 0.33). Open.
    * - I4
      - 7 byte-mask pins of the pilot history broke the SRAM's 0.595 ns slew limit after routing, each driven by a buf_1 of placement repair, and no design-rule repair ran on the routed database.
      - medium
@@ -128,7 +128,7 @@ The implementation of the base outline was reviewed against the plan after its f
      - Cell area grew from 0.737 mm2 after scan insertion to 1.052 mm2 at the end (+43%), with 1,157 balance buffers in the tree and 765 SRAM pin buffers.
      - medium
      - The tree change removes most balance buffers and the SRAM pin buffers. scripts/added_cells.py counts added cells by cause and long-wire buffers by the bus they serve.
-     - rebuild_01 and rebuild_02 (breakdown of added cells in their records). Balance buffers fell from 1,157 to 521; the SRAM pin buffers are gone; the long-wire and fanout buffers, which follow the netlist and the array, were not reduced.
+     - rebuild_01 and rebuild_02 (breakdown of added cells in their records). Balance buffers fell from 1,157 to 521; the SRAM pin buffers are gone; the long-wire and fanout buffers, which follow the netlist and the array, were not reduced (6,359 and 5,403 in rebuild_03's base, 6,328 and 5,426 in its reduced outline). Open.
    * - I7
      - Two mutant survivors had no known reason, and the testbench left 12 cells per checked mode 3 symbol unjudged because the update order of the Nc-1 column was open.
      - medium

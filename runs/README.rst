@@ -177,3 +177,39 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - DRC and LVS clean, no antenna net; SIGNOFF PASS
      - 1,050,093
+   * - reduced_01 (analysis and a partial run)
+     - c77b90c, ac60b00
+     - repair after the tree (scratch session); placement repair
+     - -0.286 before, +0.050 after the buffer chains went
+     - -2.9 before, 0 after
+     - +0.040 (fast, after hold repair)
+     - not routed
+     - not routed
+     - 
+   * - rebuild_03, three stopped starts
+     - 799e151, be8536a, efec68b
+     - tree stage (reduced, DPL-0036); global routes; tree stage
+     - 
+     - 
+     - 
+     - 0
+     - not routed
+     - 
+   * - rebuild_03, base
+     - b19bb3a
+     - full sign-off run
+     - +0.315
+     - 0.000
+     - +0.054
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS
+     - 1,046,961
+   * - rebuild_03, reduced
+     - b19bb3a (sign-off configuration a99b656)
+     - full sign-off run
+     - +0.305
+     - 0.000
+     - +0.060
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS
+     - 1,058,378

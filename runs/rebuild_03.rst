@@ -118,10 +118,10 @@ Wall times of each stage (s), with both outlines running side by side from the b
      - 2,719
    * - first and second ECO rounds
      - 1,377, 417
-     - REDUCED_ECO
+     - 1,068, 1,120
    * - fill and views
      - 80
-     - REDUCED_FINAL
+     - 89
 
 The base took 95 minutes from the start to its GDS.
 
@@ -203,9 +203,162 @@ Cells added after scan insertion, by cause (scripts/added_cells.py on the final 
 (120,320 um2), fanout limit 5,403 (40,748), clock trees 2,816 (85,540), hold 2,396 (39,126), of which 11 drive
 an SRAM pin, tie cells 2,228 (16,170), the rest 789 (7,596); 19,991 cells and 309,500 um2 in all.
 
-BASE_SIGNOFF
+Sign-off run (``signoff run signoff/busselton_mer.toml -j 8 --record``, 46 minutes beside the reduced
+outline's flow; ``make signoff`` then ran the own checks: four-state and scan shift pass, the clock check
+fails as above)::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          13 of 13 items passed
+  SIGNOFF PASS busselton_mer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Main figures of the sign-off runs (runs/signoff.csv)
+   :header-rows: 1
+
+   * - Figure
+     - Base, rebuild_03
+     - Reduced, rebuild_03
+     - Base, rebuild_02
+   * - worst setup / hold slack (ns)
+     - +0.315 / +0.054
+     - +0.305 / +0.060
+     - +0.290 / +0.056
+   * - clk latency (mean, slow), skew, port skew (ns)
+     - 5.87, 1.10, 0.19
+     - 5.35, 1.94, 0.40
+     - 5.77, 1.25, 0.27
+   * - clock-pin slew at typical, worst
+     - 117 ps
+     - 88 ps
+     - 118 ps
+   * - cell area (um2), placed cells, utilization
+     - 1,046,961; 51,777; 52.1%
+     - 1,058,378; 52,779; 58.4%
+     - 1,050,093; 51,984; 52.1%
+   * - power at typical (workload run)
+     - 26.34 mW (clock 13.32, macros 7.20)
+     - 25.51 mW (clock 12.41, macros 7.20)
+     - 26.34 mW (clock 13.33, macros 7.20)
+   * - static IR drop
+     - 0.116%
+     - 0.129%
+     - 0.116%
+   * - DRC (main rules), LVS, antenna, router violations
+     - clean, clean, none, 0
+     - clean, clean, none, 0
+     - clean, clean, none, 0
+
+``make handoff`` on the base's final database wrote every view and its checks passed; its SDC states mean
+arrivals of 5.869 / 3.823 / 2.677 ns for clk and 5.612 / 3.517 / 2.400 ns for s_axi_aclk at slow, typical and
+fast.
 
 Reduced outline
 ---------------
 
-REDUCED_PART
+.. list-table:: Flow figures (slow corner unless named; the flow's own estimates and extraction)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ns)
+     - Hold WNS, slow / fast (ns)
+     - Cell area (um2)
+   * - tree, before repair
+     - -3.891 / -366.7
+     - -0.863 / -0.615
+     - 988,173
+   * - after repair
+     - -0.027 / -0.074
+     - +0.057 / -0.359
+     - 1,020,228
+   * - global routes, before repair (no overflow)
+     - -1.154 / -128.3
+     - +0.006 / -0.372
+     - 1,020,359
+   * - after repair on the global routes
+     - -0.519 / -23.9
+     - +0.069 / -0.028
+     - 1,047,299
+   * - routed and extracted (no router violation, no antenna net)
+     - -0.798 / -16.1
+     - -0.079 / -0.001
+     - 1,047,789
+   * - first ECO round, start (own extraction)
+     - -0.305 / -2.6
+     - -0.144 / -0.312 (TNS -50.7)
+     - 1,047,789
+   * - first ECO round (1,279 nets rerouted)
+     - -0.026 / -0.107
+     - +0.120 / -0.007
+     - 1,058,214
+   * - second ECO round (58 nets rerouted, no router violation, no antenna net)
+     - +0.094 / 0
+     - +0.128 / -0.010
+     - 1,058,378
+
+The chain removal took out 82 cells in three chains at placement (49, 24 and 9 long) and 90 in five after
+the tree (46, 22, 9, 7 and 6), none on the global routes (reports/buffer_chains.txt). The tree stage's first
+legalization after the clock wire repair failed as in the first start and passed with the wider reach.
+Its tree spread clk's registers over 1.045 / 0.563 ns on placement estimates; on the global routes the
+spread was 1.378 / 0.768 ns, and the trim took out 54 delay cells and left 513 of 600 late registers
+outside the window (1.307 / 0.733 ns after it): the late ones, about 5% of the registers, are whole groups
+at the macros' pins in the east of the array (u_tdi.g_bank, u_tracker.u_search.g_sum, u_fdi.buffer_word,
+u_equalizer.g_symbol, 5.6 to 6.4 ns at slow against a median of 5.18 ns on the global routes), with no
+delay cell above them to take out. The tree stage pads early branches only up to the 90th percentile of the
+arrivals, so such a tail stays. On the global routes the worst setup path (slot_phase[0] to
+u_equalizer.operand_b[11], -0.519 ns) was launched 0.78 ns after its capture clock. Design repair on the
+global routes took setup from -1.140 to -2.274 ns before timing repair brought it to -0.519 ns, as in
+rebuild_01 (-1.110 to -2.327 ns); which nets it buffered to that effect was not traced.
+
+The flow's last figure keeps one hold miss of 10 ps at the fast corner; sign-off's own timing passes it
+(below). The own checks: scripts/check_outline.py on the final database::
+
+  die 2940.00 x 4600.26 um, core 2920.80 x 4585.14 um, starting utilization 56.00% (base 50.00%)
+  pins: 64 west, 117 north, 20 south, 0 east; 201 of 201 at the base's coordinates; north and south limit 1960.00 um
+  outline check passed
+
+The scan shift passes through all eight chains (3,280 shift cycles). scripts/check_clocks.py fails (its tables, condensed)::
+
+  slow: clk 7504 registers, 5.110 to 7.051 ns, skew 1.941 ns (u_tdi.g_bank[0].read_word[42] to u_fdi.buffer_word[4])
+  fast: clk skew 1.043 ns (u_pilot.input_tag[23] to u_fdi.buffer_word[43])
+  s_axi_aclk against clk: -0.236 ns (slow), -0.249 ns (fast), inside 0.3 ns
+  SRAMs short of their least advance: u_fdi.u_buffer_1 (0.350 / 0.159 ns), u_tdi.u_bank_4 (0.491 / 0.182 ns),
+  u_tdi.u_bank_1 (0.800 / 0.322 ns), u_tmcc.u_prev (0.701 / 0.233 ns), u_tracker.u_table (0.720 / 0.250 ns)
+
+Cells added after scan insertion, by cause: long wires 6,328 (120,670 um2), fanout limit 5,426 (41,677),
+clock trees 3,159 (85,834), hold 2,899 (47,330), of which 21 drive an SRAM pin, tie cells 2,228 (16,170),
+the rest 953 (9,119); 20,993 cells and 320,800 um2 in all.
+
+The reduced outline's sign-off run inside ``make signoff`` failed one check, crossings, because its
+configuration had related_clocks under the [vars] header, where it is read as a variable::
+
+  FAIL  crossings    1 of 2 items passed, 92 s
+          fail unlisted/func: 5437 crossings with no [[crossing]] entry: u_regs.access_address[9] (s_axi_aclk) to ...
+          note: if clk and s_axi_aclk keep a fixed phase, say so: related_clocks = [["clk", "s_axi_aclk"]]
+
+That run was stopped once the failure stood (frozen, slack, electrical and clocks had passed by then), the
+configuration was fixed at commit a99b656, and the full run repeated on the same databases in the same
+checkout (``signoff run signoff/busselton_mer_reduced.toml -j 7 --record``, 57 minutes)::
+
+  PASS  frozen       4 of 4 items passed
+  PASS  crossings    2 of 2 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          13 of 13 items passed
+  PASS  goals        5 of 5 items passed
+  SIGNOFF PASS busselton_mer_reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are in the table above. The flow's own extraction ends at a 10 ps hold miss at fast,
+after the second ECO round's rerouting (its hold repair had ended at +0.030 ns before the reroute), where
+sign-off's timing reads +0.060 ns; the difference was not traced.
+``make signoff`` ended with exit status 2 after 9,299 s (2 h 35 min), from the own clock checks of both
+outlines and the stopped reduced run.
+
+``make reduced-handoff`` first wrote the reduced outline's views under the base's name, because
+HANDOFF_LEVEL came from the base's make; with that fixed (commit be79b18, copied into the run's checkout)
+it wrote every view and its checks passed, and ``make check-pin-order`` found the 64 west, 117 north and 20
+south pins identical in the two pin tables. Its SDC states mean arrivals of 5.350 / 3.494 / 2.445 ns for clk
+and 5.132 / 3.228 / 2.209 ns for s_axi_aclk.
