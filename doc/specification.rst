@@ -238,7 +238,7 @@ clk's tree serves the whole block, from the north pin down the west stripe and e
        - 1.75
 
   The window is in arrivals without derates. The 5% derates that sign-off puts on the clock branches below the point that an SRAM shares with its registers are left to hold repair. The tree aims each SRAM clock 1.2 ns ahead of the mean arrival of its registers at the slow corner. Tree delay at the fast corner is about 0.4 times that at slow for the kit's buffers, which gives about 0.48 ns there, so both least advances hold for registers that arrive up to 0.39 ns (slow) and 0.15 ns (fast) before their bank's mean.
-* s_axi_aclk's tree serves about a hundred registers of the register file at the north end of the west stripe. It is built to clk's latency by a delay at its root, sized after clk's tree, so that its registers arrive within 0.3 ns of clk's mean arrival at every corner. Without it, every crossing bit from s_axi_aclk to clk would miss hold by about 2.4 ns at the slow corner.
+* s_axi_aclk's tree serves about a hundred registers of the register file, which placement puts in channel 1, about 2 mm from the north pin in both outlines (rebuild_03). It is built to clk's latency by a delay at its root, sized after clk's tree, so that its registers arrive within 0.3 ns of clk's mean arrival at every corner. Without it, every crossing bit from s_axi_aclk to clk would miss hold by about 2.4 ns at the slow corner.
 * The constraints add 0.5 ns of uncertainty between clk and s_axi_aclk, in both directions and for setup and hold, on top of the 0.34 ns and 50 ps of the specification. That is the pin skew that the block tolerates from the chip's divider and tree (see the integration notes).
 
 Every leaf buffer drives at most eight sinks, the fanout limit of the kit's Liberty, and every port register is placed near its pin so that port budgets count from the mean arrival.

@@ -37,7 +37,7 @@ Every figure comes from rebuild_03 (runs/rebuild_03.rst): `make signoff` at comm
 
 ## Status
 
-Both outlines pass the sign-off command: SIGNOFF PASS for busselton_mer and busselton_mer_reduced from one `make signoff` at one commit from an empty build folder (rebuild_03; the reduced outline's sign-off run repeated after a configuration fix, as above). The block is not closed: the project's own clock-plan check fails on both outlines, and the release has not been made. What is closed and what is open:
+Both outlines pass the sign-off command: SIGNOFF PASS for busselton_mer and busselton_mer_reduced from one `make signoff` at one commit from an empty build folder (rebuild_03; the reduced outline's sign-off run repeated after a configuration fix, as above). The block is nevertheless not signed off by the project's own terms, because its clock-plan check (scripts/check_clocks.py) fails on both outlines. What is closed and what is open:
 
 Closed
 - Every sign-off check of both outlines from one rebuild (rebuild_03), with the four-state and scan-shift checks, and for the reduced outline its frozen netlist, pins and pin order against the base (frozen 4 of 4), starting utilization 56.0% and every west, north and south pin at the base's coordinates (scripts/check_outline.py).
