@@ -362,3 +362,17 @@ HANDOFF_LEVEL came from the base's make; with that fixed (commit be79b18, copied
 it wrote every view and its checks passed, and ``make check-pin-order`` found the 64 west, 117 north and 20
 south pins identical in the two pin tables. Its SDC states mean arrivals of 5.350 / 3.494 / 2.445 ns for clk
 and 5.132 / 3.228 / 2.209 ns for s_axi_aclk.
+
+Release runs
+------------
+
+``signoff run --release`` on each level, on rebuild_03's databases in the run's checkout, after the runs
+above had written runs/signoff.csv:
+
+* busselton_mer (``-j 8``, 52 minutes): ``SIGNOFF PASS busselton_mer: 30 passed; not applicable: frozen,
+  rebuilt, levels, faults``; the record check compared the 16 recorded figures and passed. The kit's extra
+  DRC rules were not run (a release of over 10,000 cells, as the command notes).
+* busselton_mer_reduced (``-j 7``, 56 minutes): ``SIGNOFF PASS busselton_mer_reduced: 31 passed; not
+  applicable: rebuilt, levels, faults``, with frozen, goals and record among the passed checks.
+
+Neither release run judges the project's own clock check, which fails on both outlines as above.

@@ -44,16 +44,20 @@ Closed
 - Hand-off views of both outlines by `make handoff` and `make reduced-handoff`, whose checks pass on rebuild_03's databases (LEF, pin table, GDS, both netlists, Liberty at three corners, SDC of both modes at three corners, SPEF), each timing view written in a session with its own corner alone; the pin tables of the two outlines are identical on the west, north and south edges (`make check-pin-order`).
 - Clock gates placed among their registers, gated subtrees balanced by the tree builder, clock wires limited to 500 um; no routed-stage ECO touches the clock trees. The SRAM pins' slew and load limits are met with a margin that the repairs keep.
 - The repair stages remove the strings of setup-repair buffers that had cost the reduced outline up to 4.9 ns on its worst path (runs/reduced_01.rst).
+- `signoff run --release` passes on both levels (SIGNOFF PASS, 30 and 31 checks passed, runs/rebuild_03.rst).
 - Every dm_ cell is judged by the testbench, and both former mutant survivors without a reason have one (doc/verification.rst).
 
 Open
 - The clock plan's own check (scripts/check_clocks.py, two rows in signoff/pending): register skew on the base 1.098 / 0.474 ns at slow / fast against 0.80 / 0.40 ns, with the pilot history and the previous-cell store up to 0.06 ns short of their least SRAM advance, after three rebuilds (best skew 0.990 / 0.511 ns in rebuild_01); on the reduced outline 1.941 / 1.043 ns with five SRAMs short. Sign-off's hold, slack and clocks checks pass on both regardless.
 - The long-wire and fanout buffers (about 6,300 and 5,400 in each outline) are counted by bus and cause (scripts/added_cells.py) but were not reduced.
-- Release 1.0: `signoff run --release` on both levels, the release note and the tag.
 
 Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of symbol 0 when that symbol is under hold and the first after enable, which the specification does not define; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own timing of the reduced outline ends with a 10 ps hold miss at fast that sign-off's timing does not show (+0.060 ns), a difference that was not traced.
 
 The RTL is frozen at commit 0660cd4: the RTL files and design.json have not changed since, and the runs above did not call for a change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+
+## Release 1.0
+
+Version 1.0 is tagged v1.0. Its layouts, views and figures come from rebuild_03 at commit b19bb3a; the files that build them are the same at the tagged commit apart from the hand-off make file (commit be79b18, which names the reduced outline's views) and the reduced outline's sign-off configuration (commit a99b656, related_clocks). `signoff run --release` passes on busselton_mer and busselton_mer_reduced. Open at this release, as listed under Status and in signoff/pending: the project's own clock-plan check on both outlines (register skew on both; SRAM advances short at two SRAMs of the base and five of the reduced outline), and the long-wire and fanout buffers, which are counted but not reduced.
 
 ## Building and testing
 
