@@ -108,12 +108,12 @@ The implementation of the base outline was reviewed against the plan after its f
      - The tree was built with each clock gate as a plain sink, and a routed-stage ECO put buf_8 beside 14 gates. At sign-off clk's skew was 2.57 ns at slow and 76 clock pins were over 150 ps at typical (worst 587 ps), on leaf nets that ran round the pilot history.
      - high
      - No logic band north of the array, so no leaf spans a macro. Each gate is placed among its registers before the tree, and the builder balances each gated subtree with the gate's insertion delay. The register skew bar is in the clock plan, and scripts/check_clocks.py measures it. No routed-stage ECO touches the clock trees.
-     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage). Sign-off clocks passes in rebuild_02 (33 clock pins over 150 ps at typical in rebuild_01, on trunk nets that runs/cts_base_03.rst removes). scripts/check_clocks.py fails the register skew bar in all three rebuilds: 0.99 / 0.51 ns (rebuild_01), 1.25 / 0.52 ns (rebuild_02) and, with late registers trimmed on the global routes, 1.10 / 0.47 ns (rebuild_03), against 0.80 and 0.40; the reduced outline 1.94 / 1.04 ns in rebuild_03. Open, in signoff/pending.
+     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage). Sign-off clocks passes in rebuild_02 (33 clock pins over 150 ps at typical in rebuild_01, on trunk nets that runs/cts_base_03.rst removes). scripts/check_clocks.py fails the register skew bar in all four rebuilds: 0.99 / 0.51 ns (rebuild_01), 1.25 / 0.52 ns (rebuild_02), with late registers trimmed on the global routes 1.10 / 0.47 ns (rebuild_03), and with the builder's delay strings gathered at their driver 1.05 / 0.45 ns (rebuild_04, not adopted: its reduced outline failed sign-off's port skew), against 0.80 and 0.40; the reduced outline 1.94 / 1.04 ns in rebuild_03 and 1.90 / 1.02 ns in rebuild_04. The late tail sits under clock gates that serve both sides of a macro row (runs/rebuild_04.rst). Open, in signoff/pending.
    * - I3
      - 8 of 16 SRAM clock pins were outside 0.6 to 1.0 ns early at slow and 5 under 0.35 ns at fast, and the clock ECO buffered 765 SRAM pins.
      - high
      - The window is derived again from the macros' Liberty at slow and fast (clock plan), against every register at the SRAM's pins. Each SRAM clock is a tap of the tree aimed 1.2 ns ahead of its registers' mean at slow, with a buffer beside pins more than 250 um from the tap, and tuned on the global routes.
-     - rebuild_01: every SRAM inside the window at both corners, no hold buffer on an SRAM pin. rebuild_02: 14 of 16 inside; the pilot history leads its earliest register by 0.763 ns at slow (0.81 needed) and 0.312 ns at fast (0.33), the previous-cell store by 0.271 ns at fast (0.32), and 22 hold buffers drive SRAM pins. rebuild_03: the same two SRAMs up to 0.06 ns short, 11 hold buffers on SRAM pins; the reduced outline has 5 SRAMs short (down to 0.16 ns at fast against 0.33). Open.
+     - rebuild_01: every SRAM inside the window at both corners, no hold buffer on an SRAM pin. rebuild_02: 14 of 16 inside; the pilot history leads its earliest register by 0.763 ns at slow (0.81 needed) and 0.312 ns at fast (0.33), the previous-cell store by 0.271 ns at fast (0.32), and 22 hold buffers drive SRAM pins. rebuild_03: the same two SRAMs up to 0.06 ns short, 11 hold buffers on SRAM pins; the reduced outline has 5 SRAMs short (down to 0.16 ns at fast against 0.33). rebuild_04 (not adopted): one SRAM of the base short (u_mer.u_sum_0, 0.774 ns at slow), eleven of the reduced outline. Open.
    * - I4
      - 7 byte-mask pins of the pilot history broke the SRAM's 0.595 ns slew limit after routing, each driven by a buf_1 of placement repair, and no design-rule repair ran on the routed database.
      - medium

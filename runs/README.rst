@@ -213,3 +213,39 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - DRC and LVS clean, no antenna net; SIGNOFF PASS
      - 1,058,378
+   * - rebuild_04 trials (tree stage variants, on rebuild_03's placed databases)
+     - e49305a and scratch variants
+     - global routes
+     - -1.043 (base, strings gathered)
+     - -90.1
+     - -0.103 / -0.043
+     - 0
+     - not routed
+     - 1,018,769
+   * - rebuild_04, base (not adopted)
+     - e49305a
+     - full sign-off run
+     - +0.335
+     - 0.000
+     - +0.055
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS
+     - 1,045,550
+   * - rebuild_04, reduced (not adopted)
+     - e49305a
+     - full sign-off run
+     - +0.278
+     - 0.000
+     - +0.049
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF FAIL (clocks: port skew 0.570 ns)
+     - 1,055,246
+   * - rebuild_04, trial of moving delay below the gate
+     - bb74a55 (branch trim-moves-delay)
+     - repair on the global routes (routing not finished)
+     - +0.010 base, -0.477 reduced
+     - 0.000, -7.6
+     - +0.015 base, +0.031 reduced (fast)
+     - 0
+     - not routed
+     - 1,039,219 base
