@@ -80,7 +80,8 @@ reports/clock_tree.txt and reports/clock_tune.txt. The first two rows ran at 8 a
 The least-wire placement did what it was written for: counted by the clock nets over 900 um on each
 register's clock path, it left 5,101 of the reduced outline's 7,504 clk registers with no such net at all
 and 43 with three or more (rebuild_03: 1,840 with four or more), and the reduced tree's late tail
-went (0.5th to 99.5th percentile 0.49 ns at the tree stage against 0.99 ns). What is left of its spread
+went (0.5th to 99.5th percentile 0.49 ns at the tree stage, against 0.99 ns with the strings gathered;
+scratch readings of the tree-stage databases). What is left of its spread
 is a few groups of gated registers on the far side of a macro row from the rest of their gate's registers
 (fdi_length, below u_fdi.u_gate_output, 0.8 ns after the median), which one crossing of the row keeps late
 whatever the buffers do, and which no delay cell above them lets the trim take back. In the base it moved
