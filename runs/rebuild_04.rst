@@ -233,10 +233,24 @@ without derates, every clk register; spread, and in brackets the 0.5th to 99.5th
   reduced  rebuild_04 1.299 (1.278) / 0.735 (0.719) ns     trial 0.815 (0.795) / 0.526 (0.506) ns
 
 Timing after the repair on the global routes: base +0.010 ns setup, hold +0.163 / +0.015 ns; reduced
--0.477 ns (TNS -7.6), hold +0.051 / +0.031 ns. The trial's detailed routing and ECO rounds were started and
-had not finished when this record was written, so the routed figures, which decide the own check, are not
-known; the trial sits on top of the string gathering that the main line has taken out. It is the next
-attempt on the own clock check of both outlines, to be judged routed and then in a full rebuild.
+-0.477 ns (TNS -7.6), hold +0.051 / +0.031 ns. Both were then routed (detailed routing with its antenna
+round, 4 threads; routed setup +0.242 ns in the base, -0.875 ns in the reduced outline, no router
+violation) and scripts/check_clocks.py was run on the routed databases with the flow's extraction at the
+two corners, beside the same reading of rebuild_04's own routed databases (the ECO rounds were stopped
+unfinished; in rebuild_04 they moved the base's figures by under 0.01 ns, 1.037 / 0.447 ns routed against
+1.046 / 0.451 ns final)::
+
+  base     rebuild_04 routed  skew 1.037 / 0.447 ns, u_mer.u_sum_0 0.783 ns at slow (0.81 needed)
+           trial routed       skew 0.880 / 0.454 ns, every SRAM inside its window; latest u_fdi.read_mode[0] and read_mod[2]
+  reduced  rebuild_04 routed  skew 1.904 / 1.017 ns, 11 SRAMs short
+           trial routed       skew 1.609 / 0.956 ns, 11 SRAMs short (u_pilot.u_history 0.010 / 0.067 ns); latest u_fdi.buffer_word[4]
+
+The trial takes the base's slow skew to 0.88 ns, 0.08 ns from the bar, and leaves its fast skew where it
+was; it does not rescue the reduced outline, whose spread grows from 0.82 ns on the global routes to 1.61 ns
+routed, at u_fdi.buffer_word and the other groups at the east macros' pins. It sits on top of the string
+gathering that the main line has taken out, and is the base's next attempt, to be judged with the ECO
+rounds and in a full rebuild; for the reduced outline the growth from the global routes to the routed
+database at the east macros is the cause to take up first.
 
 Layouts, drawn from the GDS of each outline (flow/gds_picture.py): runs/rebuild_04.png (base) and
 runs/rebuild_04_reduced.png (reduced outline). The sign-off runs wrote runs/signoff.csv in the run's clone;
