@@ -229,6 +229,37 @@ proc trim_late_registers {window_slow window_fast} {
         }
         bypass_buffer $inst
         incr removed
+      } elseif {$::trim_moves_delay} {
+        # the cell's delay moves below the branches that hold no late register: those keep their arrival,
+        # and the late ones gain the cell's step
+        set late_below {}
+        foreach other $below {
+          lassign [dict get $arrivals $other] other_slow other_fast
+          if {$other_slow > $limit_slow || $other_fast > $limit_fast} { dict set late_below $other 1 }
+        }
+        set count [expr {max(1, round($step_slow / $::pad_step_slow))}]
+        set plan [delay_plan [$inst getFirstOutput] $late_below $step_slow $step_fast $median_slow $median_fast]
+        if {[llength $plan] && [llength $plan] <= 8} {
+          foreach other $below {
+            lassign [dict get $arrivals $other] other_slow other_fast
+            dict set arrivals $other [list [expr {$other_slow - $step_slow}] [expr {$other_fast - $step_fast}]]
+          }
+          bypass_buffer $inst
+          incr removed
+          foreach iterm $plan {
+            lassign [[$iterm getInst] getLocation] x y
+            for {set index 0} {$index < $count} {incr index} {
+              add_clock_buffer [list $iterm] sg13g2_buf_1 clock_moved_$::moved_pads $x $y
+              incr ::moved_pads
+            }
+            foreach other [registers_at $iterm] {
+              lassign [dict get $arrivals $other] other_slow other_fast
+              dict set arrivals $other [list [expr {$other_slow + $count * $::pad_step_slow}] \
+                [expr {$other_fast + $count * $::pad_step_fast}]]
+            }
+          }
+          incr ::moved_cells
+        }
       }
       set net $next
     }
@@ -241,4 +272,77 @@ proc trim_late_registers {window_slow window_fast} {
     [llength $late] $removed $left [expr {[percentile $slow_values 1] - [percentile $slow_values 0]}] \
     [expr {[percentile $fast_values 1] - [percentile $fast_values 0]}]]
   return $removed
+}
+
+# A string of single-load buffers in a clock tree (the builder's delay buffers above a branch) stands
+# where its driver stands. The builder places such strings at points of its H-tree over the SRAM array,
+# and each buffer of a string then goes to whichever edge of the macro row is nearer, so that the string
+# crosses the row to and fro: in rebuild_03's reduced outline the clock of u_fdi.buffer_word crossed a
+# 1.3 mm row three times between two branches in the same channel, and the base's tree carried 62 clock
+# nets over 900 um (runs/rebuild_04.rst). Returns the number of buffers moved.
+proc gather_buffer_strings {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![single_load_tree_buffer $inst]} continue
+    # the top of a string: its driver is no single-load tree buffer
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [single_load_tree_buffer [$driver getInst]]} continue
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+    } else {
+      set bterm [lindex [$input getBTerms] 0]
+      if {$bterm eq ""} continue
+      lassign [$bterm getFirstPinLocation] - x y
+    }
+    set member $inst
+    while {[single_load_tree_buffer $member]} {
+      $member setLocation $x $y
+      incr moved
+      set member [[lindex [clock_loads [[$member getFirstOutput] getNet]] 0] getInst]
+    }
+  }
+  return $moved
+}
+
+proc single_load_tree_buffer {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  set net [$output getNet]
+  expr {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] == 1}
+}
+
+# register clock pins at or below a load pin of the clock tree
+proc registers_at {iterm} {
+  global arrivals
+  if {[dict exists $arrivals $iterm]} { return [list $iterm] }
+  if {[[[$iterm getInst] getMaster] isBlock]} { return {} }
+  registers_below [$iterm getInst]
+}
+
+# Load pins below a tree cell's output whose subtrees hold no late register and some register that the
+# cell's removal would take under the median: each gets the cell's delay back, a register that shares its
+# leaf net with a late one at its own clock pin. Empty where no such set of pins exists.
+proc delay_plan {output late_below step_slow step_fast median_slow median_fast} {
+  global arrivals
+  set plan {}
+  foreach iterm [clock_loads [$output getNet]] {
+    set regs [registers_at $iterm]
+    set has_late 0
+    set needs 0
+    foreach other $regs {
+      if {[dict exists $late_below $other]} { set has_late 1 }
+      lassign [dict get $arrivals $other] other_slow other_fast
+      if {$other_slow - $step_slow < $median_slow || $other_fast - $step_fast < $median_fast} { set needs 1 }
+    }
+    if {!$needs} continue
+    if {!$has_late} { lappend plan $iterm; continue }
+    if {[dict exists $arrivals $iterm]} { return {} }
+    set below [delay_plan [[$iterm getInst] getFirstOutput] $late_below $step_slow $step_fast $median_slow $median_fast]
+    if {![llength $below]} { return {} }
+    lappend plan {*}$below
+  }
+  return $plan
 }

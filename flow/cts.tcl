@@ -41,6 +41,7 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 200 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -apply_ndr none -dont_use_dummy_load
+puts "gathered [gather_buffer_strings] buffers of single-load strings at their drivers"
 
 # Long clock wires: the builder's own repair took a length limit from estimated slews, and routed
 # trunk nets of 1.4 mm between its buffers came out at 200 to 650 ps of slew at typical, where

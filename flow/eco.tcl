@@ -85,6 +85,99 @@ for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/ant
   repair_antennas sg13g2_antennanp
   detailed_route {*}$arguments
 }
+
+# A net that still breaks the antenna rule after the diode rounds: in rebuild_05 the first round's design
+# repair left 1,378 um of Metal2 between two of its long-wire buffers, through a column gap of the macro array
+# (ratio 364 against 200 at the input of the sg13g2_buf_8 that ends it). Six diodes beside its sink left the
+# ratio as it was, and the two macro rows that it crosses leave no free place for a buffer between them (a
+# trial that cut the net by buffers found the cuts placed at its ends). The ratio is the run's
+# area over the gate area of the input that it ends on, so a buffer whose input breaks the rule is resized to
+# the smallest buffer of the kit whose gate area brings the ratio under 95% of the limit; its nets are routed
+# again and go through the diode rounds once more. An input of any other cell stays in the report.
+proc antenna_pins {report} {
+  if {![file exists $report]} { error "no antenna report $report" }
+  set pins {}
+  set pin ""
+  set ratio 0.0
+  foreach line [split [read [open $report]] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line - pin master]} continue
+    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line - ratio]} continue
+    if {[regexp {Required ratio:\s+([0-9.]+)\s+\(Cumulative area\)\s+\(VIOLATED\)} $line - limit]} {
+      if {$pin eq ""} { error "antenna report $report: a violation before any pin" }
+      set need [expr {$ratio / (0.95 * $limit)}]
+      if {![dict exists $pins $pin] || [dict get $pins $pin] < $need} { dict set pins $pin $need }
+    }
+  }
+  return $pins
+}
+# input gate areas of the kit's buffers, from its cell LEF
+proc buffer_gate_areas {} {
+  global kit
+  set areas {}
+  set cell ""
+  set pin ""
+  foreach line [split [read [open $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]] "\n"] {
+    if {[regexp {^MACRO\s+(\S+)} $line - cell]} continue
+    if {[regexp {^\s*PIN\s+(\S+)} $line - pin]} continue
+    if {[regexp {^sg13g2_buf_[0-9]+$} $cell] && $pin eq "A" && [regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line - area]} {
+      dict set areas $cell $area
+    }
+  }
+  if {[dict size $areas] < 5} { error "the cell LEF gave gate areas for [dict size $areas] buffers only" }
+  return $areas
+}
+set resized {}
+set gate_areas [buffer_gate_areas]
+check_antennas -report_file $build/reports/antennas_$output.txt
+dict for {pin need} [antenna_pins $build/reports/antennas_$output.txt] {
+  regexp {^(.*)/([^/]+)$} $pin - name term
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {$term ne "A" || ![regexp {^sg13g2_buf_[0-9]+$} [$master getName]]} {
+    puts "antenna pin $pin: not a buffer input, left as it is"
+    continue
+  }
+  set target [expr {[dict get $gate_areas [$master getName]] * $need}]
+  set choice ""
+  foreach size {1 2 4 8 16} {
+    if {[dict get $gate_areas sg13g2_buf_$size] >= $target} { set choice sg13g2_buf_$size; break }
+  }
+  if {$choice eq ""} { puts "antenna pin $pin: no buffer has the gate area it needs"; continue }
+  if {$choice eq [$master getName]} continue
+  puts "antenna pin $pin: [$master getName] to $choice"
+  dict set resized $inst $choice
+}
+if {[dict size $resized]} {
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $resized $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set rerouted {}
+  dict for {inst name} $resized {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend rerouted [$iterm getNet] }
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  foreach net [lsort -unique $rerouted] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_${output}_antenna.rpt
+  detailed_route {*}$arguments
+  for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/antennas_$output.txt]} {incr round} {
+    repair_antennas sg13g2_antennanp
+    detailed_route {*}$arguments
+  }
+}
+puts "buffers resized for the antenna rule: [dict size $resized]"
+
 set markers [llength [regexp -all -inline {violation type} [read [open $build/reports/route_drc_$output.rpt]]]]
 set antennas [check_antennas -report_file $build/reports/antennas_$output.txt]
 global_connect

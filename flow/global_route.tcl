@@ -13,6 +13,34 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# The clock tree's inner nets keep twice the default spacing on Metal4 and Metal5, where they run. At the
+# default spacing the clock nets that cross a macro row took their neighbours' coupling: in the trial on
+# rebuild_04's databases such a 1.3 mm net read 0.35 pF at slow once routed, against 0.27 pF for a 1.5 mm
+# net of the root chain, and the latest registers' clock grew by up to 0.54 ns from the global routes to the
+# routed database while the median grew by 0.07 ns (runs/rebuild_05.rst). The rule goes on every net of the
+# clock network whose loads are all buffers and clock gates, the long-wire buffers' nets too; the leaf nets,
+# which are short and most of the clock's wire, keep the default, since with the rule on every clock net
+# the global routes overflowed in 31 places among the leaf nets north of the array. Clock nets made later in
+# this stage take the rule when made.
+create_ndr -name clock_spacing -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1} -width *1
+set clock_rule [$block findNonDefaultRule clock_spacing]
+proc inner_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+set ruled 0
+foreach net [sta::find_all_clk_nets] {
+  if {[inner_clock_net $net]} {
+    $net setNonDefaultRule $clock_rule
+    incr ruled
+  }
+}
+puts "inner clock nets with double spacing on Metal4 and Metal5: $ruled"
+if {!$ruled} { error "no clock net took the spacing rule" }
+
 proc overflow_markers {report} {
   if {![file exists $report]} { return 0 }
   llength [regexp -all -inline {violation type} [read [open $report]]]
@@ -82,6 +110,7 @@ proc add_clock_buffer {loads master name x y} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $output
+  if {[inner_clock_net $output]} { $output setNonDefaultRule $::clock_rule }
   return $inst
 }
 
@@ -117,7 +146,13 @@ proc pin_delays {name} {
 # clk's late registers first, in a round of their own, so that the SRAM tuning below measures the result
 refresh_routes
 global_route -start_incremental
+set trim_moves_delay 1
+lassign [buffer_step clock_pad_*] pad_step_slow pad_step_fast
+set moved_pads 0
+set moved_cells 0
 trim_late_registers 0.45 0.20
+puts $report "  $moved_cells delay cells moved below the branches without a late register, with $moved_pads buf_1"
+if {$moved_pads} { detailed_placement }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_trim.rpt
 refresh_routes
 set arrivals [register_arrivals]
