@@ -100,7 +100,10 @@ proc antenna_pins {report} {
   set pin ""
   set ratio 0.0
   foreach line [split [read [open $report]] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line - pin master]} continue
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line - pin master]} {
+      set pin [list $pin $master]
+      continue
+    }
     if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line - ratio]} continue
     if {[regexp {Required ratio:\s+([0-9.]+)\s+\(Cumulative area\)\s+\(VIOLATED\)} $line - limit]} {
       if {$pin eq ""} { error "antenna report $report: a violation before any pin" }
@@ -129,14 +132,16 @@ proc buffer_gate_areas {} {
 set resized {}
 set gate_areas [buffer_gate_areas]
 check_antennas -report_file $build/reports/antennas_$output.txt
-dict for {pin need} [antenna_pins $build/reports/antennas_$output.txt] {
+dict for {entry need} [antenna_pins $build/reports/antennas_$output.txt] {
+  lassign $entry pin master_name
   regexp {^(.*)/([^/]+)$} $pin - name term
-  set inst [$block findInst $name]
-  set master [$inst getMaster]
-  if {$term ne "A" || ![regexp {^sg13g2_buf_[0-9]+$} [$master getName]]} {
-    puts "antenna pin $pin: not a buffer input, left as it is"
+  if {$term ne "A" || ![regexp {^sg13g2_buf_[0-9]+$} $master_name]} {
+    puts "antenna pin $pin ($master_name): not a buffer input, left as it is"
     continue
   }
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL"} { error "antenna pin $pin: no instance [string map {\\ {}} $name]" }
+  set master [$inst getMaster]
   set target [expr {[dict get $gate_areas [$master getName]] * $need}]
   set choice ""
   foreach size {1 2 4 8 16} {
