@@ -108,17 +108,17 @@ The implementation of the base outline was reviewed against the plan after its f
      - The tree was built with each clock gate as a plain sink, and a routed-stage ECO put buf_8 beside 14 gates. At sign-off clk's skew was 2.57 ns at slow and 76 clock pins were over 150 ps at typical (worst 587 ps), on leaf nets that ran round the pilot history.
      - high
      - No logic band north of the array, so no leaf spans a macro. Each gate is placed among its registers before the tree, and the builder balances each gated subtree with the gate's insertion delay. The register skew bar is in the clock plan, and scripts/check_clocks.py measures it. No routed-stage ECO touches the clock trees.
-     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage). Sign-off clocks passes in rebuild_02 (33 clock pins over 150 ps at typical in rebuild_01, on trunk nets that runs/cts_base_03.rst removes). scripts/check_clocks.py fails the register skew bar in all four rebuilds: 0.99 / 0.51 ns (rebuild_01), 1.25 / 0.52 ns (rebuild_02), with late registers trimmed on the global routes 1.10 / 0.47 ns (rebuild_03), and with the builder's delay strings gathered at their driver 1.05 / 0.45 ns (rebuild_04, not adopted: its reduced outline failed sign-off's port skew), against 0.80 and 0.40; the reduced outline 1.94 / 1.04 ns in rebuild_03 and 1.90 / 1.02 ns in rebuild_04. The late tail sits under clock gates that serve both sides of a macro row (runs/rebuild_04.rst). With the delay above such a gate moved below its other branches and the tree's inner nets routed at twice the spacing, rebuild_05 read 0.90 / 0.53 ns on the base and 0.92 / 0.46 ns on the reduced outline (runs/rebuild_05.rst), but was not adopted: its base failed sign-off on an antenna net of the ECO rounds, and rebuild_06, which gave the ECO rounds a wire limit for it, failed setup on the reduced outline (runs/rebuild_06.rst). Open, in signoff/pending.
+     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage). Sign-off clocks passes in rebuild_02 (33 clock pins over 150 ps at typical in rebuild_01, on trunk nets that runs/cts_base_03.rst removes). scripts/check_clocks.py fails the register skew bar in all four rebuilds: 0.99 / 0.51 ns (rebuild_01), 1.25 / 0.52 ns (rebuild_02), with late registers trimmed on the global routes 1.10 / 0.47 ns (rebuild_03), and with the builder's delay strings gathered at their driver 1.05 / 0.45 ns (rebuild_04, not adopted: its reduced outline failed sign-off's port skew), against 0.80 and 0.40; the reduced outline 1.94 / 1.04 ns in rebuild_03 and 1.90 / 1.02 ns in rebuild_04. The late tail sits under clock gates that serve both sides of a macro row (runs/rebuild_04.rst). With the delay above such a gate moved below its other branches and the tree's inner nets routed at twice the spacing, rebuild_05 read 0.90 / 0.53 ns on the base and 0.92 / 0.46 ns on the reduced outline (runs/rebuild_05.rst), but was not adopted: its base failed sign-off on an antenna net of the ECO rounds, and rebuild_06, which gave the ECO rounds a wire limit for it, failed setup on the reduced outline (runs/rebuild_06.rst). rebuild_07, the adopted flow, is rebuild_05's with the antenna net mended by a buffer resize: both outlines SIGNOFF PASS, register skew 0.900 / 0.532 ns on the base and 0.924 / 0.464 ns on the reduced outline. The base's tail and its three short SRAMs are behind one crossing of the macro rows that routed down to Metal2 25 times beside the signal nets' track changes, with two dozen clock nets side by side in each column gap (runs/rebuild_07.rst). Open, in signoff/pending.
    * - I3
      - 8 of 16 SRAM clock pins were outside 0.6 to 1.0 ns early at slow and 5 under 0.35 ns at fast, and the clock ECO buffered 765 SRAM pins.
      - high
      - The window is derived again from the macros' Liberty at slow and fast (clock plan), against every register at the SRAM's pins. Each SRAM clock is a tap of the tree aimed 1.2 ns ahead of its registers' mean at slow, with a buffer beside pins more than 250 um from the tap, and tuned on the global routes.
-     - rebuild_01: every SRAM inside the window at both corners, no hold buffer on an SRAM pin. rebuild_02: 14 of 16 inside; the pilot history leads its earliest register by 0.763 ns at slow (0.81 needed) and 0.312 ns at fast (0.33), the previous-cell store by 0.271 ns at fast (0.32), and 22 hold buffers drive SRAM pins. rebuild_03: the same two SRAMs up to 0.06 ns short, 11 hold buffers on SRAM pins; the reduced outline has 5 SRAMs short (down to 0.16 ns at fast against 0.33). rebuild_04 (not adopted): one SRAM of the base short (u_mer.u_sum_0, 0.774 ns at slow), eleven of the reduced outline. rebuild_05 (not adopted): three of each outline short, the pilot history down to 0.632 / 0.204 ns in the base; the taps are tuned on global-route estimates, which do not see the spacing rule on the tree's inner nets. Open.
+     - rebuild_01: every SRAM inside the window at both corners, no hold buffer on an SRAM pin. rebuild_02: 14 of 16 inside; the pilot history leads its earliest register by 0.763 ns at slow (0.81 needed) and 0.312 ns at fast (0.33), the previous-cell store by 0.271 ns at fast (0.32), and 22 hold buffers drive SRAM pins. rebuild_03: the same two SRAMs up to 0.06 ns short, 11 hold buffers on SRAM pins; the reduced outline has 5 SRAMs short (down to 0.16 ns at fast against 0.33). rebuild_04 (not adopted): one SRAM of the base short (u_mer.u_sum_0, 0.774 ns at slow), eleven of the reduced outline. rebuild_05 (not adopted): three of each outline short, the pilot history down to 0.632 / 0.204 ns in the base; the taps are tuned on global-route estimates, which do not see the spacing rule on the tree's inner nets. rebuild_07 (adopted): the same three of each outline short; in the base all three are behind the crossing net13536, whose routed delay doubled (0.147 to 0.304 ns at slow), and 21 hold buffers drive SRAM pins (17 in the reduced outline). Open.
    * - I4
      - 7 byte-mask pins of the pilot history broke the SRAM's 0.595 ns slew limit after routing, each driven by a buf_1 of placement repair, and no design-rule repair ran on the routed database.
      - medium
      - The flow reads run-time copies of the SRAM Liberty with pin slew limits at two thirds of the kit's, so every repair keeps that margin, and both ECO rounds on the routed database run design-rule repair before timing repair.
-     - rebuild_02: electrical passes (19 of 19). In rebuild_01 the input slews passed and 40 SRAM outputs were over 64 fF, which led to the output limit in the Liberty copies. The ECO rounds' design repair runs without a wire limit; in rebuild_05 it left a 1.3 mm Metal2 net between two of its buffers whose antenna no diode mended (sign-off antenna failed on the base), and with the 400 um limit of the earlier repairs (rebuild_06) it added 700 to 850 buffers and took the reduced outline's setup to -2.9 ns, so neither is adopted and the ECO stage is as in rebuild_03 (runs/rebuild_05.rst, runs/rebuild_06.rst).
+     - rebuild_02: electrical passes (19 of 19). In rebuild_01 the input slews passed and 40 SRAM outputs were over 64 fF, which led to the output limit in the Liberty copies. The ECO rounds' design repair runs without a wire limit; in rebuild_05 it left a 1.3 mm Metal2 net between two of its buffers whose antenna no diode mended (sign-off antenna failed on the base), and with the 400 um limit of the earlier repairs (rebuild_06) it added 700 to 850 buffers and took the reduced outline's setup to -2.9 ns, so neither is adopted (runs/rebuild_05.rst, runs/rebuild_06.rst). The ECO rounds now resize a buffer whose input still breaks the antenna rule after the diode rounds to the buffer whose gate area brings the ratio under the limit: in rebuild_07 that took the base's net16654 from ratio 364 to none (buf_8 to buf_16, +21 um2), both outlines pass electrical and antenna at sign-off (runs/rebuild_07.rst).
    * - I5
      - route_base_03 moved the table store and the previous-cell store into row 2's open column, which cut the setup miss on the global routes from 4.65 to 1.76 ns, but was dropped after a routed run with an older ECO stage.
      - medium
@@ -128,7 +128,7 @@ The implementation of the base outline was reviewed against the plan after its f
      - Cell area grew from 0.737 mm2 after scan insertion to 1.052 mm2 at the end (+43%), with 1,157 balance buffers in the tree and 765 SRAM pin buffers.
      - medium
      - The tree change removes most balance buffers and the SRAM pin buffers. scripts/added_cells.py counts added cells by cause and long-wire buffers by the bus they serve.
-     - rebuild_01 and rebuild_02 (breakdown of added cells in their records). Balance buffers fell from 1,157 to 521; the SRAM pin buffers are gone; the long-wire and fanout buffers, which follow the netlist and the array, were not reduced (6,359 and 5,403 in rebuild_03's base, 6,328 and 5,426 in its reduced outline). Open.
+     - rebuild_01 and rebuild_02 (breakdown of added cells in their records). Balance buffers fell from 1,157 to 521; the SRAM pin buffers are gone; the long-wire and fanout buffers, which follow the netlist and the array, were not reduced (6,359 and 5,403 in rebuild_03's base, 6,328 and 5,426 in its reduced outline; 6,434 and 5,405, 6,420 and 5,431 in rebuild_07). Open.
    * - I7
      - Two mutant survivors had no known reason, and the testbench left 12 cells per checked mode 3 symbol unjudged because the update order of the Nc-1 column was open.
      - medium

@@ -203,7 +203,7 @@ rst_n and s_axi_aresetn each reset their own domain through a reset synchronizer
 Clock plan
 ~~~~~~~~~~
 
-clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels. Each clock gate is placed among the registers that it gates, and the tree builder builds a subtree under each gate and balances it against the rest of the tree with the gate's insertion delay, so gated and free registers end level without padding the free ones to the slowest gate. No clock wire between two buffers is longer than 500 um, because longer trunk wires broke the clock-pin slew limit after routing (runs, rebuild_01). The insertion delay is about 5.5 ns at the slow corner (runs, rebuild_02). Four rules shape the tree.
+clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels. Each clock gate is placed among the registers that it gates, and the tree builder builds a subtree under each gate and balances it against the rest of the tree with the gate's insertion delay, so gated and free registers end level without padding the free ones to the slowest gate. Clock wires between two buffers are cut at 500 um, because longer trunk wires broke the clock-pin slew limit after routing (runs, rebuild_01), except where a wire crosses two stacked macro rows of the array, which leave no site for a buffer over about 1.3 mm; the design repair sizes the buffer that drives such a crossing (sg13g2_buf_16 on the crossings traced in rebuild_05). The insertion delay is about 5.5 ns at the slow corner (runs, rebuild_02). Four rules shape the tree.
 
 * Within each clock, the register clock pins arrive within 0.40 ns of one another at the fast corner and 0.80 ns at the slow corner, SRAM clock pins aside. Hold sets the fast figure. The shortest register-to-register path is a flop output wired straight to the next flop's D or SCD input. At the fast corner, with a 30 ps clock edge and a 4 fF load, sg13g2_sdfrbpq_1 switches 0.133 ns after its clock (0.126 ns with the 5% early derate) against a hold time of -0.094 ns, so such a path tolerates 0.126 + 0.094 - 0.05 = 0.17 ns of skew after the hold uncertainty. Hold repair may add one delay cell (sg13g2_dlygate4sd3_1, at least 0.24 ns at the fast corner) to a path between the extremes of the tree, which gives 0.41 ns, rounded down to 0.40 ns. The tree's delays at the slow corner are about twice those at the fast corner for the kit's buffers, so the same tree spreads about 0.80 ns there, which the slow corner's own hold tolerance (0.48 ns) and one delay cell also cover. Setup does not bind: timing repair after the tree works on propagated clocks, and 0.80 ns is 7% of the period.
 * Each SRAM clock pin arrives ahead of every register that feeds or captures the SRAM, by an advance within the window of the table below. Input hold sets the least advance. At the slow corner the 2048x64 and 1024x64 macros need 1.056 ns of hold on A_DIN and A_BM for a 0.23 ns clock edge at the macro (the 150 ps sign-off limit at typical, scaled by the kit's buffers) and the 72 ps edge that a register at the pins gives through the 20 um halo. That register's output follows its clock by at least 0.317 ns, or 0.301 ns derated, so the least advance is 1.056 + 0.05 - 0.301 = 0.81 ns. The 1024x16 and 256x16 macros are limited by 0.978 ns of hold on A_ADDR instead. At the fast corner the same terms are 0.406 ns of hold (0.392 ns on the smaller macros) for a 0.10 ns clock edge, against a launch of 0.135 ns. Read hold sets the greatest advance, which is 0.95 times the SRAM's least clock to output, less the read register's hold time (-0.18 ns at slow, -0.08 ns at fast) and the hold uncertainty. The 256x16 at the fast corner, with 1.81 ns clock to output, has the narrowest window. No other SRAM path limits the advance. The read path (9.09 ns clock to output for the 2048x64 at the slow corner, 9.55 ns derated) keeps 0.96 ns of setup slack into the read register with no advance and gains the advance on top, and input setup keeps over 9.8 ns.
@@ -244,6 +244,12 @@ clk's tree serves the whole block, from the north pin down the west stripe and e
 Every leaf buffer drives at most eight sinks, the fanout limit of the kit's Liberty, and every port register is placed near its pin so that port budgets count from the mean arrival.
 
 The tree is built and balanced on placement estimates, and routing moves the arrivals: in rebuild_02 the spread of clk's registers was 0.78 / 0.40 ns (slow / fast) at the tree stage, 0.84 / 0.43 ns on the global routes and 1.25 / 0.52 ns routed. Two corrections therefore follow on the global routes, before timing repair there. First, clk's late registers are brought into a window above the 0.5th percentile of the arrivals by taking out the tree stage's delay cells above them, nearest the register first, as long as every register below such a cell stays at or above the median at both corners. The window is the skew bar less the spread of the registers' own growth from the global routes to the routed database (1st to 99th percentile in rebuild_02: 0.34 ns at slow, 0.19 ns at fast), so 0.45 ns at slow and 0.20 ns at fast. Second, each SRAM clock is measured against its registers and moved to its advance, and s_axi_aclk's root delay is sized again.
+
+Three further rules hold since rebuild_07 (runs, rebuild_05 and rebuild_07), each against a cause traced on routed databases:
+
+* The tree builder's strings of single-load delay buffers stand where their driver stands. Placed at points of the builder's H-tree over the SRAM array, a string's buffers went to whichever edge of a macro row was nearer and crossed the row to and fro.
+* Where taking out a delay cell above late registers would take other registers below it under the median, the cell is taken out all the same and its delay is put back as sg13g2_buf_1 cells on the branches below it that hold no late register.
+* The tree's inner nets, those whose loads are all buffers and clock gates, are routed with twice the default spacing on Metal4 and Metal5. At the default spacing, the nets that cross a 1.3 mm macro row took their neighbours' coupling once routed (0.35 pF against 0.27 pF for the root chain's crossing of the same length and layer), which the global-route estimates leave out, so the latest registers grew by up to 0.54 ns from the global routes to the routed database. The leaf nets keep the default spacing, since with the rule on every clock net the global routes overflowed among them.
 
 Floorplan
 ---------

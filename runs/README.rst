@@ -195,7 +195,7 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - not routed
      - 
-   * - rebuild_03, base
+   * - rebuild_03, base (release 1.0)
      - b19bb3a
      - full sign-off run
      - +0.315
@@ -204,7 +204,7 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - DRC and LVS clean, no antenna net; SIGNOFF PASS
      - 1,046,961
-   * - rebuild_03, reduced
+   * - rebuild_03, reduced (release 1.0)
      - b19bb3a (sign-off configuration a99b656)
      - full sign-off run
      - +0.305
@@ -285,3 +285,30 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - DRC and LVS clean, no antenna net; SIGNOFF FAIL (slack)
      - 1,067,626
+   * - antenna trials on rebuild_05's base (cut by buffers; buffer resize)
+     - b80200d (branch rebuild07)
+     - ECO rounds
+     - +0.162 (resize)
+     - 0.000
+     - +0.016 (fast, flow extraction)
+     - 
+     - cut: ratio 753 on one piece, worse; resize: no antenna net, no router violation
+     - 1,047,803
+   * - rebuild_07, base (adopted)
+     - dd7af9c (branch rebuild07)
+     - full sign-off run
+     - +0.364
+     - 0.000
+     - +0.073
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS
+     - 1,047,803
+   * - rebuild_07, reduced (adopted)
+     - dd7af9c (branch rebuild07)
+     - full sign-off run
+     - +0.206
+     - 0.000
+     - +0.065
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS
+     - 1,048,299
