@@ -109,7 +109,16 @@ SDC states mean arrivals of 5.387 / 3.483 / 2.427 ns for clk and 5.650 / 3.541 /
 slow, typical and fast in the base, 4.816 / 3.117 / 2.170 and 5.039 / 3.165 / 2.160 ns in the reduced outline
 (doc/integration.rst).
 
-@@RELEASE
+``signoff run --release`` on each level, on rebuild_07's databases in the run's clone, after the runs above
+had written runs/signoff.csv, side by side:
+
+* busselton_mer (``-j 8``, 1,944 s): ``SIGNOFF PASS busselton_mer: 30 passed; not applicable: frozen,
+  rebuilt, levels, faults``; the record check compared the 16 recorded figures and passed. The kit's extra
+  DRC rules were not run (a release of over 10,000 cells, as the command notes).
+* busselton_mer_reduced (``-j 7``, 2,043 s): ``SIGNOFF PASS busselton_mer_reduced: 31 passed; not
+  applicable: rebuilt, levels, faults``, with frozen, goals and record among the passed checks.
+
+Neither release run judges the project's own clock check, which fails on both outlines as above.
 
 What remains of the clock plan: the crossings of the column gaps
 ----------------------------------------------------------------

@@ -2,22 +2,22 @@
 
 busselton-mer is the ISDB-T segmented MER analyzer block of a broadcast measurement ASIC. It takes one FFT bin every 11 cycles from the OFDM front end, classifies each carrier, estimates the channel from the scattered pilots, equalizes every cell, decodes TMCC, and accumulates the modulation error ratio per carrier and per layer. It also deinterleaves one selected segment in frequency and time and sends it to the demapper. The block is hardened flat on IHP SG13G2 at 89.40 MHz, with about 32,000 standard cells and 16 SRAM macros, in a base outline for stepping A and a reduced outline for stepping B.
 
-<img src="runs/rebuild_03.png" width="240" alt="routed base outline, 3.29 x 4.60 mm: logic in the west stripe and the channels, the macro array to the east with the two small stores in row 2's third column"> <img src="runs/rebuild_03_reduced.png" width="215" alt="routed reduced outline, 2.94 x 4.60 mm: the same array with the west stripe narrowed">
+<img src="runs/rebuild_07.png" width="240" alt="routed base outline, 3.29 x 4.60 mm: logic in the west stripe and the channels, the macro array to the east with the two small stores in row 2's third column"> <img src="runs/rebuild_07_reduced.png" width="215" alt="routed reduced outline, 2.94 x 4.60 mm: the same array with the west stripe narrowed">
 
-Base outline (left, stepping A) and reduced outline (right, stepping B), routed, drawn from their GDS in rebuild_03.
+Base outline (left, stepping A) and reduced outline (right, stepping B), routed, drawn from their GDS in rebuild_07.
 
 The documents are in doc/: the specification with its floorplan and clock plan (doc/specification.rst), the ports and registers (doc/interface.rst), the integration notes with the hand-off views (doc/integration.rst), the pin order (doc/pin_order.rst), the design review table and the test plan. Runs of the flow and their records are in runs/.
 
 ## Targets and results
 
-Every figure comes from rebuild_03 (runs/rebuild_03.rst), whose flow is the one at the head: `make signoff` at commit b19bb3a in a clean clone from an empty build folder, both outlines side by side at 8 and 7 threads, every stage and the full sign-off run of each. The reduced outline's sign-off run was repeated on the same databases at commit a99b656, whose only change is a fix to its sign-off configuration (related_clocks, which stood under [vars]).
+Every figure comes from rebuild_07 (runs/rebuild_07.rst), whose flow is the one at the head: `make signoff` at commit dd7af9c in a clean clone from an empty build folder, both outlines side by side at 8 and 7 threads, every stage and the full sign-off run of each, with the hand-off views and `signoff run --release` on the same databases. Release 1.0's figures came from rebuild_03 (runs/rebuild_03.rst).
 
 | Target | Specification | Base outline | Reduced outline |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS busselton_mer: 29 passed, none open | SIGNOFF PASS busselton_mer_reduced: 30 passed, none open (frozen and goals included) |
-| Core clock | 89.40 MHz (11.186 ns), every corner with 5% OCV, 0.34 ns setup uncertainty, extracted parasitics | setup met in both modes at every corner, worst +0.315 ns | setup met in both modes at every corner, worst +0.305 ns |
+| Core clock | 89.40 MHz (11.186 ns), every corner with 5% OCV, 0.34 ns setup uncertainty, extracted parasitics | setup met in both modes at every corner, worst +0.364 ns | setup met in both modes at every corner, worst +0.206 ns |
 | AXI4-Lite clock | 44.70 MHz, synchronous to the core clock, 0.5 ns of pin skew allowed between the clocks | met with the core clock | met with the core clock |
-| Hold | met at every corner in both modes | worst +0.054 ns | worst +0.060 ns |
+| Hold | met at every corner in both modes | worst +0.073 ns | worst +0.065 ns |
 | Throughput | one bin every 11 cycles | 11.0 cycles per bin (bench_bin_interval_cycles) | same netlist |
 | Testbench | self-checking, written from the specification | 6 runs pass, every dm_ cell judged | same netlist |
 | Mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30 and 14 of 20 | same netlist |
@@ -25,11 +25,11 @@ Every figure comes from rebuild_03 (runs/rebuild_03.rst), whose flow is the one 
 | Size | about 32,000 standard cells, INTERP_TAPS 6 to 12 | 31,786 logic cells with INTERP_TAPS = 10 | same netlist (frozen check: logic, ports, pins and pin order kept) |
 | Starting utilization | 50% base, 56% reduced | 50.0% (3.27 x 4.59 mm core) | 56.0% (2.92 x 4.59 mm core; scripts/check_outline.py) |
 | Pins | reduced: west, north and south pins at the base's coordinates, none on the east edge | 64 west, 117 north, 20 south | 201 of 201 at the base's coordinates, 0 east (scripts/check_outline.py) |
-| Clock trees | fanout 8, clock-pin slew 150 ps at typical, port registers within the port-skew bar | met (clocks 16 of 16), worst clock-pin slew 117 ps | met (clocks 16 of 16), worst clock-pin slew 88 ps |
-| Clock plan | register skew 0.80 ns at slow and 0.40 ns at fast; SRAM clocks ahead of every register at their pins by the clock plan's window; s_axi_aclk within 0.3 ns of clk | not met: skew 1.098 / 0.474 ns; 14 of 16 SRAMs inside the window (pilot history and previous-cell store up to 0.06 ns short); s_axi_aclk -0.277 ns | not met: skew 1.941 / 1.043 ns; 11 of 16 SRAMs inside the window; s_axi_aclk -0.236 / -0.249 ns |
+| Clock trees | fanout 8, clock-pin slew 150 ps at typical, port registers within the port-skew bar | met (clocks 16 of 16), worst clock-pin slew 98 ps, port skew 0.222 ns | met (clocks 16 of 16), worst clock-pin slew 79 ps, port skew 0.251 ns |
+| Clock plan | register skew 0.80 ns at slow and 0.40 ns at fast; SRAM clocks ahead of every register at their pins by the clock plan's window; s_axi_aclk within 0.3 ns of clk | not met: skew 0.900 / 0.532 ns; 13 of 16 SRAMs inside the window (pilot history 0.632 / 0.204 ns, frequency deinterleaver buffers 0 and 1 down to 0.275 ns at fast); s_axi_aclk +0.241 / -0.029 ns | not met: skew 0.924 / 0.464 ns; 13 of 16 SRAMs inside the window (time deinterleaver bank 1 0.516 / 0.286 ns, buffer 1 and pilot history); s_axi_aclk +0.205 / -0.024 ns |
 | Electrical | Liberty's slew, capacitance and fanout limits | met (19 of 19) | met (19 of 19) |
-| Power | (no limit) | 26.3 mW at typical on the workload run (clock 13.3, macros 7.2) | 25.5 mW at typical on the workload run (clock 12.4, macros 7.2) |
-| Static IR drop | 3% per rail | 0.116%, fed over the TopMetal1 pins | 0.129%, fed over the TopMetal1 pins |
+| Power | (no limit) | 25.6 mW at typical on the workload run (clock 12.6, macros 7.2) | 24.6 mW at typical on the workload run (clock 11.6, macros 7.2) |
+| Static IR drop | 3% per rail | 0.076%, fed over the TopMetal1 pins | 0.105%, fed over the TopMetal1 pins |
 | Routing, antenna | no opens, shorts or router violations; no antenna fault | clean, no antenna net | clean, no antenna net |
 | Equivalence, gate-level simulation | final netlist equal to the synthesized one and to the RTL | equiv, rtl and gatesim pass | equiv, rtl and gatesim pass |
 | DRC and LVS | clean | DRC (the kit's main rules) and LVS clean | DRC (the kit's main rules) and LVS clean |
@@ -37,23 +37,28 @@ Every figure comes from rebuild_03 (runs/rebuild_03.rst), whose flow is the one 
 
 ## Status
 
-Both outlines pass the sign-off command: SIGNOFF PASS for busselton_mer and busselton_mer_reduced from one `make signoff` at one commit from an empty build folder (rebuild_03; the reduced outline's sign-off run repeated after a configuration fix, as above). The block is nevertheless not signed off by the project's own terms, because its clock-plan check (scripts/check_clocks.py) fails on both outlines. What is closed and what is open:
+Both outlines pass the sign-off command: SIGNOFF PASS for busselton_mer and busselton_mer_reduced from one `make signoff` at one commit from an empty build folder (rebuild_07). The block is nevertheless not signed off by the project's own terms, because its clock-plan check (scripts/check_clocks.py) fails on both outlines. What is closed and what is open:
 
 Closed
-- Every sign-off check of both outlines from one rebuild (rebuild_03), with the four-state and scan-shift checks, and for the reduced outline its frozen netlist, pins and pin order against the base (frozen 4 of 4), starting utilization 56.0% and every west, north and south pin at the base's coordinates (scripts/check_outline.py).
-- Hand-off views of both outlines by `make handoff` and `make reduced-handoff`, whose checks pass on rebuild_03's databases (LEF, pin table, GDS, both netlists, Liberty at three corners, SDC of both modes at three corners, SPEF), each timing view written in a session with its own corner alone; the pin tables of the two outlines are identical on the west, north and south edges (`make check-pin-order`).
-- Clock gates placed among their registers, gated subtrees balanced by the tree builder, clock wires limited to 500 um; no routed-stage ECO touches the clock trees. The SRAM pins' slew and load limits are met with a margin that the repairs keep.
+- Every sign-off check of both outlines from one rebuild (rebuild_07), with the four-state and scan-shift checks, and for the reduced outline its frozen netlist, pins and pin order against the base (frozen 4 of 4), starting utilization 56.0% and every west, north and south pin at the base's coordinates (scripts/check_outline.py).
+- Hand-off views of both outlines by `make handoff` and `make reduced-handoff`, whose checks pass on rebuild_07's databases (LEF, pin table, GDS, both netlists, Liberty at three corners, SDC of both modes at three corners, SPEF), each timing view written in a session with its own corner alone; the pin tables of the two outlines are identical on the west, north and south edges (`make check-pin-order`).
+- Clock gates placed among their registers, gated subtrees balanced by the tree builder, clock wires cut at 500 um except across the stacked macro rows, where no site is free, the tree's inner nets routed at twice the default spacing; no routed-stage ECO touches the clock trees. The SRAM pins' slew and load limits are met with a margin that the repairs keep.
 - The repair stages remove the strings of setup-repair buffers that had cost the reduced outline up to 4.9 ns on its worst path (runs/reduced_01.rst).
-- `signoff run --release` passes on both levels (SIGNOFF PASS, 30 and 31 checks passed, runs/rebuild_03.rst).
+- `signoff run --release` passes on both levels (SIGNOFF PASS, 30 and 31 checks passed, runs/rebuild_07.rst).
+- No antenna net: a buffer whose input still breaks the antenna rule after the ECO rounds' diode rounds is resized to a larger gate (flow/eco.tcl; rebuild_05's base had failed sign-off on one such net).
 - Every dm_ cell is judged by the testbench, and both former mutant survivors without a reason have one (doc/verification.rst).
 
 Open
-- The clock plan's own check (scripts/check_clocks.py, two rows in signoff/pending): register skew on the base 1.098 / 0.474 ns at slow / fast against 0.80 / 0.40 ns, with the pilot history and the previous-cell store up to 0.06 ns short of their least SRAM advance (best skew 0.990 / 0.511 ns in rebuild_01); on the reduced outline 1.941 / 1.043 ns with five SRAMs short. Sign-off's hold, slack and clocks checks pass on both regardless. A fourth rebuild of the base and a second of the reduced outline (rebuild_04, runs/rebuild_04.rst), with the tree builder's delay strings gathered at their driver, took the base to 1.046 / 0.451 ns but its reduced outline failed sign-off's port skew, so it was not adopted and the flow at the head is rebuild_03's. Its trace puts the base's late tail under clock gates that serve registers on both sides of a macro row. Two more rebuilds took that flow on with the delay above such a gate moved below its other branches and the clock tree's inner nets routed at twice the default spacing, which keeps the coupling off the crossings of the macro rows: rebuild_05 (runs/rebuild_05.rst) read 0.900 / 0.532 ns on the base and 0.924 / 0.464 ns on the reduced outline, three SRAMs short in each, and its reduced outline passed sign-off, but its base failed sign-off's antenna check on a 1.3 mm Metal2 net left by the ECO rounds' design repair; rebuild_06 (runs/rebuild_06.rst) gave that repair the 400 um wire limit of the earlier repairs, which cleared the antenna but added 700 to 850 buffers and failed the reduced outline's setup by 2.9 ns. Neither was adopted, so the flow at the head and every figure above stay rebuild_03's.
-- The long-wire and fanout buffers (about 6,300 and 5,400 in each outline) are counted by bus and cause (scripts/added_cells.py) but were not reduced.
+- The clock plan's own check (scripts/check_clocks.py, two rows in signoff/pending): register skew on the base 0.900 / 0.532 ns at slow / fast against 0.80 / 0.40 ns, and on the reduced outline 0.924 / 0.464 ns, with three SRAMs of each outline short of their least advance (the pilot history down to 0.204 ns at fast against 0.33 ns). Sign-off's hold, slack and clocks checks pass on both regardless. Seven rebuilds of the base and five of the reduced outline have been run against it (runs/rebuild_01.rst to runs/rebuild_07.rst). Against release 1.0 (rebuild_03: 1.098 / 0.474 ns and 1.941 / 1.043 ns), the tree's delay strings are gathered at their driver, the trim on the global routes moves delay below the branches without a late register, and the tree's inner nets keep twice the default spacing on Metal4 and Metal5, which took the coupling off most crossings of the macro rows; the base's fast-corner spread is 0.058 ns worse than release 1.0's, everything else of the check better. What is left, traced on the routed base: its whole tail (the frequency deinterleaver's output registers) and its three short SRAMs are behind one crossing of two macro rows that the router took down to Metal2 25 times beside the signal nets' track changes (0.304 ns routed against 0.147 ns estimated), and two dozen clock nets cross each 40 um column gap side by side. The next attempt is a tree with one trunk per gap and row crossing, or the signal nets kept off the tracks beside the clock crossings.
+- The long-wire and fanout buffers (about 6,400 and 5,400 in each outline) are counted by bus and cause (scripts/added_cells.py) but were not reduced.
 
-Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of symbol 0 when that symbol is under hold and the first after enable, which the specification does not define; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own timing of the reduced outline ends with a 10 ps hold miss at fast that sign-off's timing does not show (+0.060 ns), a difference that was not traced.
+Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of symbol 0 when that symbol is under hold and the first after enable, which the specification does not define; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own extraction reads hold at fast 0.016 ns (base) and 0.030 ns (reduced) where sign-off reads 0.073 and 0.065 ns, a difference that was not traced.
 
 The RTL is frozen at commit 0660cd4: the RTL files and design.json have not changed since, and the runs above did not call for a change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+
+## Release 1.1
+
+Version 1.1 is tagged v1.1. Its layouts, views and figures come from rebuild_07 at commit dd7af9c; the files that build them are the same at the tagged commit. Against release 1.0 it changes the flow only: the clock tree's delay strings, the trim on the global routes and the spacing rule on the tree's inner nets (specification, Clock plan), and the antenna resize in the ECO rounds. The netlist is the same (RTL frozen at 0660cd4). `signoff run --release` passes on busselton_mer and busselton_mer_reduced. Open at this release, as listed under Status and in signoff/pending: the project's own clock-plan check on both outlines (register skew 0.900 / 0.532 ns and 0.924 / 0.464 ns against 0.80 / 0.40 ns; three SRAMs of each outline short of their least advance), and the long-wire and fanout buffers, which are counted but not reduced.
 
 ## Release 1.0
 
