@@ -134,3 +134,33 @@ The implementation of the base outline was reviewed against the plan after its f
      - medium
      - The specification states that a cell takes its window's columns once the pilot unit has processed the 16th bin after it, or carrier Nc-1. The model follows it, and the testbench judges every cell. The two survivors change behaviour only outside what the specification defines (doc/verification.rst, Mutants).
      - Bench run mode3_differential (1,152 cells judged), signoff mutants (26 of 30, 14 of 20).
+   * - I8
+     - clk reaches its registers 5.39 ns after the pin at slow in the base and 4.82 ns in the reduced outline (hand-off SDC of rebuild_07), half the 11.186 ns period. 5% on-chip variation then costs about 0.27 ns on each side of every path, and chip integration absorbs the latency at the fe_ and dm_ ports.
+     - medium
+     - Planned: the clock plan derives the least insertion delay that the outline allows (repeated-wire delay per mm at slow on the trunk layers, times the route from the clock pin to the farthest sink, plus the gate and leaf stages) and the tree is built to it. Target: mean register arrival of clk at slow at most 4.0 ns in the base, or the derived least delay plus 30%, and the reduced outline no later than the base.
+     - No run yet. Open: the derivation is not written and the tree is rebuild_07's (mean register arrival 5.602 ns at slow at the tree stage of the base, flow of dd7af9c, reports/clock_tree.txt of a rebuild of the stages through the tree on 2026-12-22).
+   * - I9
+     - The tree builder sends each branch across the macro rows on its own: 22 to 31 clock nets share each column gap and the array's west edge, and net13536, the crossing behind the base's late tail and its three short SRAMs, routed at 0.304 ns against 0.147 ns on the global routes (runs/rebuild_07.rst).
+     - high
+     - Planned: a designed trunk, written as a script that finds the gaps, rows and sinks by query: one trunk down the west stripe, one branch along each channel, one clock net per column gap and row crossing, routed with its own non-default rule on Metal4 and Metal5, with the leaf clusters built under it. Each crossing's routed delay is to lie within 10% of its global-route estimate.
+     - No run yet. Open.
+   * - I10
+     - The clock costs about half of the block's power: 12.61 of 25.64 mW at typical on the workload run in the base, 11.56 of 24.62 mW in the reduced outline (rebuild_07 sign-off).
+     - medium
+     - Planned: a breakdown from one analysis (tree above the gates, gated subtrees, register clock pins, SRAM clock pins), the share of register clock pins under a gate with each gate's enable activity on the workload run, and the registers that load at most once per slot without a gate. Target: at most 10.1 mW (base) and 9.25 mW (reduced outline).
+     - No run yet. Open.
+   * - I11
+     - Placement and global-route repair cut wires at 400 um, which gives 6,434 long-wire buffers in the base, and one tie cell stands at each constant pin (2,228, mostly the SRAMs' BIST and mask pins and the reset pins of registers without a reset). 20,002 cells are added after scan insertion in the base, 20,192 in the reduced outline, and standard-cell area ends at 1,047,803 and 1,048,299 um2.
+     - medium
+     - Planned: the repeater distance derived for each routing layer from the kit's wire resistance and capacitance at slow and the slew limits with the flow's margin, stated in the specification and used by the repairs; one tie cell serving several constant pins within the Liberty's fanout limit of 8 and a short wire; the placement density read by region. Targets: at most 15,000 added cells and at most 0.95 mm2 of standard-cell area in each outline.
+     - No run yet. Open.
+   * - I12
+     - The flow's own extraction reads hold at fast +0.016 ns (base) and +0.030 ns (reduced outline) where sign-off reads +0.073 and +0.065 ns. The repairs act on the flow's figures, so a pessimistic flow buys hold buffers (2,365 in the base).
+     - medium
+     - Planned: compare the two at the 20 worst hold endpoints of each outline and trace the cause (parasitics, corner capacitance scale, derates, clock propagation, SRAM models, or several corners in one session).
+     - No run yet. Open.
+   * - I13
+     - The rebuild records give no final worst paths.
+     - low
+     - Planned: each rebuild record quotes, for each outline from its sign-off run, the three worst setup paths at slow and the three worst hold paths at fast, with start, end, slack, the clock arrival at each end and where the path runs on the floorplan.
+     - No run yet. Open: rebuild_07's record has no such table.

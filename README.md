@@ -51,6 +51,7 @@ Closed
 Open
 - The clock plan's own check (scripts/check_clocks.py, two rows in signoff/pending): register skew on the base 0.900 / 0.532 ns at slow / fast against 0.80 / 0.40 ns, and on the reduced outline 0.924 / 0.464 ns, with three SRAMs of each outline short of their least advance (the pilot history down to 0.204 ns at fast against 0.33 ns). Sign-off's hold, slack and clocks checks pass on both regardless. Seven rebuilds of the base and five of the reduced outline have been run against it (runs/rebuild_01.rst to runs/rebuild_07.rst). Against release 1.0 (rebuild_03: 1.098 / 0.474 ns and 1.941 / 1.043 ns), the tree's delay strings are gathered at their driver, the trim on the global routes moves delay below the branches without a late register, and the tree's inner nets keep twice the default spacing on Metal4 and Metal5, which took the coupling off most crossings of the macro rows; the base's fast-corner spread is 0.058 ns worse than release 1.0's, everything else of the check better. What is left, traced on the routed base: its whole tail (the frequency deinterleaver's output registers) and its three short SRAMs are behind one crossing of two macro rows that the router took down to Metal2 25 times beside the signal nets' track changes (0.304 ns routed against 0.147 ns estimated), and two dozen clock nets cross each 40 um column gap side by side. The next attempt is a tree with one trunk per gap and row crossing, or the signal nets kept off the tracks beside the clock crossings.
 - The long-wire and fanout buffers (about 6,400 and 5,400 in each outline) are counted by bus and cause (scripts/added_cells.py) but were not reduced.
+- Release 1.2 targets, with no run yet (doc/design_review.rst, I8 to I13): clk's mean register arrival at slow at most 4.0 ns (5.39 ns in the base and 4.82 ns in the reduced outline, rebuild_07's hand-off SDC); clock power at typical on the workload run at most 10.1 mW (base, 12.61 in rebuild_07) and 9.25 mW (reduced, 11.56); at most 15,000 cells added after scan insertion (20,002 and 20,192) and at most 0.95 mm2 of standard-cell area (1,047,803 and 1,048,299 um2) in each outline; a designed clock trunk across the macro array; the hold difference between the flow's extraction and sign-off traced; worst paths quoted in the rebuild records. None of these is met or started in the layout; the figures above stay rebuild_07's at commit dd7af9c.
 
 Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of symbol 0 when that symbol is under hold and the first after enable, which the specification does not define; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own extraction reads hold at fast 0.016 ns (base) and 0.030 ns (reduced) where sign-off reads 0.073 and 0.065 ns, a difference that was not traced.
 
