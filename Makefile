@@ -54,7 +54,7 @@ $(BUILD_DIR)/6_grid.odb: $(BUILD_DIR)/5_pins.odb flow/pdn.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/7_global_place.odb: $(BUILD_DIR)/6_grid.odb flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 	$(call openroad_stage,global_place,7_global_place)
 
-$(BUILD_DIR)/8_repair.odb: $(BUILD_DIR)/7_global_place.odb flow/repair.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/8_repair.odb: $(BUILD_DIR)/7_global_place.odb flow/repair.tcl scripts/repeater_distance.py $(FLOW_COMMON)
 	$(call openroad_stage,repair,8_repair)
 
 $(BUILD_DIR)/9_place.odb: $(BUILD_DIR)/8_repair.odb flow/detail_place.tcl $(FLOW_COMMON)
@@ -65,7 +65,7 @@ $(BUILD_DIR)/reports/timing_place.txt: $(BUILD_DIR)/9_place.odb flow/report.tcl 
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/9_place.def $(BUILD_DIR)/reports/layout_place.png
 
 # clock trees, then timing repair at both corners, functional first and the chains' hold after
-$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/9_place.odb flow/cts.tcl flow/clock_procs.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/9_place.odb flow/cts.tcl flow/clock_procs.tcl scripts/repeater_distance.py constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,cts,10_cts)
 
 $(BUILD_DIR)/11_timing.odb: $(BUILD_DIR)/10_cts.odb flow/cts_repair.tcl constraints/func.sdc $(FLOW_COMMON)
@@ -79,7 +79,7 @@ $(BUILD_DIR)/12_shift.odb: $(BUILD_DIR)/11_timing.odb flow/shift_hold.tcl constr
 $(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/12_shift.odb flow/global_route.tcl flow/clock_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,global_route,13_global_route)
 
-$(BUILD_DIR)/13_repair.odb: $(BUILD_DIR)/13_global_route.odb flow/global_route_repair.tcl flow/clock_procs.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD_DIR)/13_repair.odb: $(BUILD_DIR)/13_global_route.odb flow/global_route_repair.tcl flow/clock_procs.tcl scripts/repeater_distance.py constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,global_route_repair,13_repair)
 
 $(BUILD_DIR)/13_shift.odb: $(BUILD_DIR)/13_repair.odb flow/global_route_shift.tcl constraints/shift.sdc $(FLOW_COMMON)

@@ -351,6 +351,62 @@ The other items are sized as in the base outline, by the same rules:
 
 No pin lies on the east edge. The north and south pins end within 1.95 mm of the west corner, inside the western two thirds (1.96 mm) of the reduced edges.
 
+Repeaters and tie cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The repeater distance of each routing layer follows from the kit's slow Liberty and the platform's layer
+resistance and capacitance, with the capacitance scaled by 1.12 as at the slow corner
+(scripts/repeater_distance.py, which prints this table). A stage is a buffer driving a wire of length L into
+the next buffer: the buffer's delay and transition come from its Liberty tables at the stage's own steady
+input transition, and the wire adds its Elmore delay. The delay per millimetre has a flat minimum, so the
+distance is the longest length whose delay per millimetre stays within 5% of the least, unless the
+transition at the next input reaches the Liberty limit less the flow's 10% slew margin first (it does not on
+any layer: that length is 1.9 mm or more).
+
+.. list-table:: Repeater distance at the slow corner, sg13g2_buf_4 (sg13g2_buf_16 for the clock layers)
+   :header-rows: 1
+
+   * - Wire
+     - Least delay
+     - At
+     - Repeater distance
+   * - Metal2
+     - 0.748 ns/mm
+     - 600 um
+     - 990 um
+   * - Metal3
+     - 0.672 ns/mm
+     - 880 um
+     - 1,360 um
+   * - Metal4
+     - 0.489 ns/mm (sg13g2_buf_16: 0.295)
+     - 1,500 um (1,070 um)
+     - 2,560 um (1,580 um)
+   * - Metal5
+     - 0.310 ns/mm (sg13g2_buf_16: 0.211)
+     - 1,930 um (1,420 um)
+     - 3,010 um (2,090 um)
+   * - Signal estimate (the flow's wire values before routing)
+     - 0.711 ns/mm
+     - 660 um
+     - 1,120 um
+
+Design repair, at placement and on the global routes, leaves a wire of up to 1,120 um without a buffer, the
+figure for the wire values with which the flow times every net before routing; the placement estimate does
+not know the layer that a net will take. Setup repair then buffers where a path needs it. The limit was
+400 um up to release 1.1, which gave about 6,400 long-wire buffers in the base outline (runs, rebuild_07).
+
+The clock trunk has a distance of its own, set by clock slew rather than delay: the longest Metal4 wire
+between two sg13g2_buf_16 whose steady transition at typical, the corner at which sign-off judges clock
+slew (150 ps), stays within two thirds of that bar. Two thirds is the margin that the flow keeps on the
+SRAM pins' limits for the growth from estimates to routed wires. That length is 770 um; the least delay on
+Metal4 lies at 1,070 um, where the transition at typical is 0.16 ns.
+
+Synthesis leaves one tie-low and one tie-high cell, and the placement repair first puts a tie cell at each
+constant pin (2,228 in the base outline, most of them the SRAMs' BIST and mask pins). One tie cell then
+serves up to eight pins, the Liberty's default fanout limit, whose own tie cells stand within 40 um of it;
+the kept cell moves to the middle of the group.
+
 Power grid
 ----------
 

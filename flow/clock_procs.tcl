@@ -346,3 +346,67 @@ proc delay_plan {output late_below step_slow step_fast median_slow median_fast} 
   }
   return $plan
 }
+
+# Clock power: the builder's delay strings are made of its root buffer (sg13g2_buf_16), and a string member
+# whose one load is the next member, standing at the same point, drives no wire worth the name. At typical,
+# sg13g2_buf_16 takes 0.143 pJ a cycle of internal energy against 0.019 pJ for sg13g2_buf_2, and at slow both
+# give about 0.16 ns into a load of their own kind (the kit's Liberty), so such members become
+# sg13g2_buf_2: the string keeps its delay and loses most of its power. The last member, which drives the
+# string's wire onward, keeps its size.
+proc shrink_string_buffers {{cell sg13g2_buf_2}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  set shrunk 0
+  foreach inst [$block getInsts] {
+    if {![single_load_tree_buffer $inst]} continue
+    set master [[$inst getMaster] getName]
+    if {$master eq $cell || $master eq "sg13g2_buf_1"} continue
+    set load [[lindex [clock_loads [[$inst getFirstOutput] getNet]] 0] getInst]
+    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [$load getLocation] lx ly
+    if {abs($lx - $x) + abs($ly - $y) > 10 * $dbu} continue
+    replace_cell [$inst getName] $lib_cell
+    incr shrunk
+  }
+  return $shrunk
+}
+
+# Clock power: the builder takes its root buffer (sg13g2_buf_16) for most levels of the gated subtrees,
+# where a level drives a few buffers over a short wire. A sg13g2_buf_16 whose net loads at most 0.15 pF
+# (load pins from the kit's Liberty, wire from the net's half perimeter on Metal4 with the slow corner's
+# 1.12, and a fifth more for the route) becomes sg13g2_buf_8: at that load sg13g2_buf_8 gives 0.08 ns of
+# transition at typical, about half the sign-off bar, and 0.05 ns more delay at slow, for half the internal
+# energy (0.072 against 0.143 pJ a cycle). Balancing follows, so the added delay is evened out.
+proc downsize_light_clock_buffers {{limit_pf 0.15}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_ff {sg13g2_buf_1 2.12 sg13g2_buf_2 2.45 sg13g2_buf_4 3.46 sg13g2_buf_8 8.00 sg13g2_buf_16 15.92
+    sg13g2_slgcp_1 4.61}
+  set lib_cell [lindex [get_lib_cells */sg13g2_buf_8] 0]
+  set resized 0
+  foreach net [clock_nets] {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne "sg13g2_buf_16"} continue
+    set load 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} { lappend xs $x; lappend ys $y }
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} { set load 1e9; break }
+      set name [$master getName]
+      set load [expr {$load + ([dict exists $pin_ff $name] ? [dict get $pin_ff $name] : 3.0) / 1000.0}]
+    }
+    if {[llength $xs] < 2} continue
+    set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set load [expr {$load + $hpwl * 1.665e-4 * 1.12 * 1.2}]
+    if {$load > $limit_pf} continue
+    replace_cell [$driver getName] $lib_cell
+    incr resized
+  }
+  return $resized
+}

@@ -200,3 +200,82 @@ proc report_figures {stage {extra ""}} {
   puts $file $line
   close $file
 }
+
+# Repeater distance: the longest wire that design repair leaves without a buffer, derived from the kit's
+# slow Liberty and the platform's wire values by scripts/repeater_distance.py (the specification's table
+# of repeater distances per layer). The flow takes the figure for sg13g2_buf_4 on the signal wire values
+# with which its estimates time every net before routing (1,120 um; Metal2 alone would give 990 um and
+# Metal3 1,360 um). The limit was 400 um before rebuild_08.
+proc repeater_distance {} {
+  set distance [exec python3 scripts/repeater_distance.py --distance {signal estimate} sg13g2_buf_4]
+  if {![string is integer -strict $distance] || $distance < 100} {
+    error "repeater distance not derived: '$distance'"
+  }
+  return $distance
+}
+
+# Tie cells: repair_tie_fanout puts one tie cell at each constant pin. One tie cell then serves up to
+# max_loads pins (the Liberty's default_max_fanout) whose own ties stand within reach um of it (Manhattan,
+# between the tie cells' origins, each next to its pin); the other ties go and their pins join the kept
+# tie's net, and the kept tie moves to the middle of the ties it took over. A tie that drives a port, or
+# a net with more than one load, is left as it is. Legalization follows in the stage.
+proc share_tie_cells {master_name pin_name max_loads reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set items {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set out [$inst findITerm $pin_name]
+    set net [$out getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap it [$net getITerms] {expr {$it ne $out ? $it : [continue]}}]
+    if {[llength $loads] != 1} continue
+    lassign [$inst getLocation] x y
+    lappend items [list $x $y $inst $net [lindex $loads 0]]
+  }
+  set items [lsort -integer -index 0 $items]
+  set count [llength $items]
+  set used [lrepeat $count 0]
+  set kept 0
+  set removed 0
+  for {set i 0} {$i < $count} {incr i} {
+    if {[lindex $used $i]} continue
+    lset used $i 1
+    lassign [lindex $items $i] xi yi keeper keeper_net -
+    # the nearest free ties within reach, up to max_loads pins in all
+    set near {}
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $items $j] xj yj
+      if {$xj - $xi > $reach} break
+      if {[lindex $used $j]} continue
+      set d [expr {abs($xj - $xi) + abs($yj - $yi)}]
+      if {$d <= $reach} { lappend near [list $d $j] }
+    }
+    set members [list $i]
+    foreach pair [lsort -integer -index 0 $near] {
+      if {[llength $members] >= $max_loads} break
+      lappend members [lindex $pair 1]
+    }
+    set sx 0
+    set sy 0
+    foreach j $members {
+      lassign [lindex $items $j] xj yj inst net load
+      set sx [expr {$sx + $xj}]
+      set sy [expr {$sy + $yj}]
+      if {$j == $i} continue
+      lset used $j 1
+      $load disconnect
+      $load connect $keeper_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set n [llength $members]
+    $keeper setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+    incr kept
+  }
+  puts [format "tie cells %s: %d pins, %d tie cells kept, %d removed (up to %d pins within %g um)" \
+    $master_name $count $kept $removed $max_loads $reach_um]
+  return $removed
+}

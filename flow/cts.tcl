@@ -42,11 +42,20 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -apply_ndr none -dont_use_dummy_load
 puts "gathered [gather_buffer_strings] buffers of single-load strings at their drivers"
+puts "[shrink_string_buffers] inner members of those strings made sg13g2_buf_2"
 
 # Long clock wires: the builder's own repair took a length limit from estimated slews, and routed
 # trunk nets of 1.4 mm between its buffers came out at 200 to 650 ps of slew at typical, where
-# sign-off allows 150 ps (runs/rebuild_01.rst). The limit is set here instead.
-repair_clock_nets -max_wire_length 500
+# sign-off allows 150 ps (runs/rebuild_01.rst). The limit was then 500 um; it is now the clock trunk's
+# repeater distance of the specification (scripts/repeater_distance.py --clock-distance: 770 um, where
+# sg13g2_buf_16 on Metal4 keeps two thirds of that bar at typical), since the 500 um cut made the root
+# chain from the north pin nine sg13g2_buf_16 long and 1.76 ns late at slow (runs/rebuild_08.rst).
+set clock_distance [exec python3 scripts/repeater_distance.py --clock-distance]
+if {![string is integer -strict $clock_distance] || $clock_distance < 100} {
+  error "clock repeater distance not derived: '$clock_distance'"
+}
+puts "clock repeater distance $clock_distance um"
+repair_clock_nets -max_wire_length $clock_distance
 # The builder puts s_axi_aclk's delay buffers between its north pin and its registers. In the reduced
 # outline, where those registers stood in channel 1, one of them (delaybuf_1_s_axi_aclk) had no free site
 # within the legalizer's default reach of 500 sites and 100 rows (DPL-0036, rebuild_03's first start). The
@@ -57,6 +66,7 @@ if {[catch {detailed_placement} message]} {
   puts "legalization within the default reach failed ($message); again with a reach of 3000 sites and 300 rows"
   detailed_placement -max_displacement {3000 300}
 }
+puts "[downsize_light_clock_buffers] sg13g2_buf_16 clock buffers with at most 0.15 pF of load made sg13g2_buf_8"
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -13,7 +13,7 @@ proc overflow_markers {report} {
 # Timing repair on the global routes, at both corners: the long nets that placement estimates read as short
 # (runs/route_base_01.rst) get their buffers here, before detailed routing
 report_figures 13_tuned
-repair_design -slew_margin 10 -max_wire_length 400
+repair_design -slew_margin 10 -max_wire_length [repeater_distance]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
