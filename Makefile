@@ -182,6 +182,16 @@ check-scan-shift: $(SCAN_NETLIST)
 check-clocks: $(BUILD_DIR)/$(CLOCK_STAGE).odb
 	python3 -B scripts/check_clocks.py --database $< --threads 4 --build $(OWN_CHECKS)/clocks
 
+# the three worst setup paths at slow and the twenty worst hold endpoints at fast of the final database,
+# each corner in a session of its own, read with the flow's own extraction (run records, worst paths)
+.PHONY: worst-paths
+worst-paths: $(BUILD_DIR)/final.odb scripts/worst_paths.tcl
+	CORNER=slow CHECK=max COUNT=3 OUT=$(BUILD_DIR)/reports/worst_setup_slow.txt \
+	  openroad -no_init -exit -threads $(THREADS) scripts/worst_paths.tcl > $(LOGS)/worst_setup.log 2>&1
+	CORNER=fast CHECK=min COUNT=20 OUT=$(BUILD_DIR)/reports/worst_hold_fast.txt \
+	  openroad -no_init -exit -threads $(THREADS) scripts/worst_paths.tcl > $(LOGS)/worst_hold.log 2>&1
+	cat $(BUILD_DIR)/reports/worst_setup_slow.txt $(BUILD_DIR)/reports/worst_hold_fast.txt
+
 # picture of the routed layout, drawn from the GDS
 $(BUILD_DIR)/reports/layout_routed.png: $(BUILD_DIR)/final.gds flow/gds_picture.py
 	$(PYTHON_EXE) flow/gds_picture.py $< $@

@@ -137,30 +137,30 @@ The implementation of the base outline was reviewed against the plan after its f
    * - I8
      - clk reaches its registers 5.39 ns after the pin at slow in the base and 4.82 ns in the reduced outline (hand-off SDC of rebuild_07), half the 11.186 ns period. 5% on-chip variation then costs about 0.27 ns on each side of every path, and chip integration absorbs the latency at the fe_ and dm_ ports.
      - medium
-     - Planned: the clock plan derives the least insertion delay that the outline allows (repeated-wire delay per mm at slow on the trunk layers, times the route from the clock pin to the farthest sink, plus the gate and leaf stages) and the tree is built to it. Target: mean register arrival of clk at slow at most 4.0 ns in the base, or the derived least delay plus 30%, and the reduced outline no later than the base.
-     - No run yet. Open: the derivation is not written and the tree is rebuild_07's (mean register arrival 5.602 ns at slow at the tree stage of the base, flow of dd7af9c, reports/clock_tree.txt of a rebuild of the stages through the tree on 2026-12-22).
+     - The clock plan derives the least insertion delay (scripts/latency_floor.py: repeated sg13g2_buf_16 at 0.295 ns/mm on Metal4 and 0.211 ns/mm on Metal5 at slow over the route from the pin to the farthest register, plus gate, subtree root and leaf): 2.53 ns in the base, 2.45 ns in the reduced outline, so the target stays 4.0 ns. Clock wires are cut at the derived 770 um instead of 500 um, which shortened the root chain.
+     - rebuild_08: 5.392 ns in the base and 4.545 ns in the reduced outline (scripts/check_clocks.py on the final databases). Open: not met. Traced in the run record: the tree's root stands at the array's middle, gated branches cross the macro rows twice, and the builder's delay strings and the balance buffers bring every register to the latest branch; a tree built to 4.0 ns needs the designed trunk of I9.
    * - I9
      - The tree builder sends each branch across the macro rows on its own: 22 to 31 clock nets share each column gap and the array's west edge, and net13536, the crossing behind the base's late tail and its three short SRAMs, routed at 0.304 ns against 0.147 ns on the global routes (runs/rebuild_07.rst).
      - high
      - Planned: a designed trunk, written as a script that finds the gaps, rows and sinks by query: one trunk down the west stripe, one branch along each channel, one clock net per column gap and row crossing, routed with its own non-default rule on Metal4 and Metal5, with the leaf clusters built under it. Each crossing's routed delay is to lie within 10% of its global-route estimate.
-     - No run yet. Open.
+     - No run. Open: not attempted; rebuild_08 traced where the latency goes and names this trunk as the next step.
    * - I10
      - The clock costs about half of the block's power: 12.61 of 25.64 mW at typical on the workload run in the base, 11.56 of 24.62 mW in the reduced outline (rebuild_07 sign-off).
      - medium
-     - Planned: a breakdown from one analysis (tree above the gates, gated subtrees, register clock pins, SRAM clock pins), the share of register clock pins under a gate with each gate's enable activity on the workload run, and the registers that load at most once per slot without a gate. Target: at most 10.1 mW (base) and 9.25 mW (reduced outline).
-     - No run yet. Open.
+     - The tree builder's delay-string members become sg13g2_buf_2 and its lightly loaded sg13g2_buf_16 (at most 0.15 pF) become sg13g2_buf_8 (specification, Clock plan). scripts/clock_power.py splits sign-off's clock power by part from its per-instance figures and gives each gate's enable activity and the ungated registers' changes per slot.
+     - rebuild_08: 8.26 mW (base) and 7.85 mW (reduced), targets 10.1 and 9.25 met. Tree above the gates 6.56 mW, gated subtrees 1.40, register clock pins 0.29, SRAM clock pins 0.01 (base); 95.4% of clk's register clock pins under a gate; 110 of 177 gates pass under 1% of the cycles. No breakdown of rebuild_07 (its databases were lost); no RTL change, since all register clock pins together take 0.29 mW.
    * - I11
      - Placement and global-route repair cut wires at 400 um, which gives 6,434 long-wire buffers in the base, and one tie cell stands at each constant pin (2,228, mostly the SRAMs' BIST and mask pins and the reset pins of registers without a reset). 20,002 cells are added after scan insertion in the base, 20,192 in the reduced outline, and standard-cell area ends at 1,047,803 and 1,048,299 um2.
      - medium
-     - Planned: the repeater distance derived for each routing layer from the kit's wire resistance and capacitance at slow and the slew limits with the flow's margin, stated in the specification and used by the repairs; one tie cell serving several constant pins within the Liberty's fanout limit of 8 and a short wire; the placement density read by region. Targets: at most 15,000 added cells and at most 0.95 mm2 of standard-cell area in each outline.
-     - No run yet. Open.
+     - Repeater distance derived per layer (scripts/repeater_distance.py, specification, Repeaters and tie cells): design repair uses 1,120 um, the figure for the flow's signal wire values. One tie cell serves up to eight pins within 40 um. Placement density read by region (scripts/density_regions.py, specification, Floorplan).
+     - rebuild_08: long-wire buffers 2,904 / 2,795, tie cells 314 / 314; cells added 15,163 (base, target 15,000 missed by 163) and 14,365 (reduced, met); cell area 936,132 and 927,470 um2 (met). Open for the base: 247 more antenna diodes and 359 more clock-tree cells took back part of the gain.
    * - I12
      - The flow's own extraction reads hold at fast +0.016 ns (base) and +0.030 ns (reduced outline) where sign-off reads +0.073 and +0.065 ns. The repairs act on the flow's figures, so a pessimistic flow buys hold buffers (2,365 in the base).
      - medium
-     - Planned: compare the two at the 20 worst hold endpoints of each outline and trace the cause (parasitics, corner capacitance scale, derates, clock propagation, SRAM models, or several corners in one session).
-     - No run yet. Open.
+     - Compared at the 20 worst hold endpoints at fast, one corner a session (scripts/worst_paths.tcl), with the flow's extraction and with sign-off's.
+     - rebuild_08: the two extractions give the same 20 endpoints and slacks to the picosecond in both outlines, so the parasitics are not the cause. In the base the one-corner reading (+0.009 ns) equals the flow's; sign-off reads +0.059 ns, 0.050 ns more, not traced further. In the reduced outline the one-corner reading finds a -0.001 ns path that the flow's two-corner final stage hid (+0.008 ns) and sign-off passes (+0.037 ns). Open: the ECO rounds and final stage still load both corners in one session.
    * - I13
      - The rebuild records give no final worst paths.
      - low
-     - Planned: each rebuild record quotes, for each outline from its sign-off run, the three worst setup paths at slow and the three worst hold paths at fast, with start, end, slack, the clock arrival at each end and where the path runs on the floorplan.
-     - No run yet. Open: rebuild_07's record has no such table.
+     - ``make worst-paths`` (scripts/worst_paths.tcl) gives the three worst setup paths at slow and the worst hold endpoints at fast of a final database, with the clock arrival at each end and the location of both.
+     - rebuild_08's record quotes them for both outlines, read with the flow's extraction rather than from the sign-off run. One reduced-outline hold path's start point was not read (the script names the end register for a path that starts at a port). Partly closed.

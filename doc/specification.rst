@@ -203,7 +203,7 @@ rst_n and s_axi_aresetn each reset their own domain through a reset synchronizer
 Clock plan
 ~~~~~~~~~~
 
-clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels. Each clock gate is placed among the registers that it gates, and the tree builder builds a subtree under each gate and balances it against the rest of the tree with the gate's insertion delay, so gated and free registers end level without padding the free ones to the slowest gate. Clock wires between two buffers are cut at 500 um, because longer trunk wires broke the clock-pin slew limit after routing (runs, rebuild_01), except where a wire crosses two stacked macro rows of the array, which leave no site for a buffer over about 1.3 mm; the design repair sizes the buffer that drives such a crossing (sg13g2_buf_16 on the crossings traced in rebuild_05). The insertion delay is about 5.5 ns at the slow corner (runs, rebuild_02). Four rules shape the tree.
+clk's tree serves the whole block, from the north pin down the west stripe and east along the three channels. Each clock gate is placed among the registers that it gates, and the tree builder builds a subtree under each gate and balances it against the rest of the tree with the gate's insertion delay, so gated and free registers end level without padding the free ones to the slowest gate. Clock wires between two buffers are cut at the clock trunk's repeater distance, 770 um (Repeaters and tie cells, below; 500 um up to release 1.1, because longer trunk wires broke the clock-pin slew limit after routing, runs, rebuild_01), except where a wire crosses two stacked macro rows of the array, which leave no site for a buffer over about 1.3 mm; the design repair sizes the buffer that drives such a crossing (sg13g2_buf_16 on the crossings traced in rebuild_05). Four rules shape the tree.
 
 * Within each clock, the register clock pins arrive within 0.40 ns of one another at the fast corner and 0.80 ns at the slow corner, SRAM clock pins aside. Hold sets the fast figure. The shortest register-to-register path is a flop output wired straight to the next flop's D or SCD input. At the fast corner, with a 30 ps clock edge and a 4 fF load, sg13g2_sdfrbpq_1 switches 0.133 ns after its clock (0.126 ns with the 5% early derate) against a hold time of -0.094 ns, so such a path tolerates 0.126 + 0.094 - 0.05 = 0.17 ns of skew after the hold uncertainty. Hold repair may add one delay cell (sg13g2_dlygate4sd3_1, at least 0.24 ns at the fast corner) to a path between the extremes of the tree, which gives 0.41 ns, rounded down to 0.40 ns. The tree's delays at the slow corner are about twice those at the fast corner for the kit's buffers, so the same tree spreads about 0.80 ns there, which the slow corner's own hold tolerance (0.48 ns) and one delay cell also cover. Setup does not bind: timing repair after the tree works on propagated clocks, and 0.80 ns is 7% of the period.
 * Each SRAM clock pin arrives ahead of every register that feeds or captures the SRAM, by an advance within the window of the table below. Input hold sets the least advance. At the slow corner the 2048x64 and 1024x64 macros need 1.056 ns of hold on A_DIN and A_BM for a 0.23 ns clock edge at the macro (the 150 ps sign-off limit at typical, scaled by the kit's buffers) and the 72 ps edge that a register at the pins gives through the 20 um halo. That register's output follows its clock by at least 0.317 ns, or 0.301 ns derated, so the least advance is 1.056 + 0.05 - 0.301 = 0.81 ns. The 1024x16 and 256x16 macros are limited by 0.978 ns of hold on A_ADDR instead. At the fast corner the same terms are 0.406 ns of hold (0.392 ns on the smaller macros) for a 0.10 ns clock edge, against a launch of 0.135 ns. Read hold sets the greatest advance, which is 0.95 times the SRAM's least clock to output, less the read register's hold time (-0.18 ns at slow, -0.08 ns at fast) and the hold uncertainty. The 256x16 at the fast corner, with 1.81 ns clock to output, has the narrowest window. No other SRAM path limits the advance. The read path (9.09 ns clock to output for the 2048x64 at the slow corner, 9.55 ns derated) keeps 0.96 ns of setup slack into the read register with no advance and gains the advance on top, and input setup keeps over 9.8 ns.
@@ -242,6 +242,10 @@ clk's tree serves the whole block, from the north pin down the west stripe and e
 * The constraints add 0.5 ns of uncertainty between clk and s_axi_aclk, in both directions and for setup and hold, on top of the 0.34 ns and 50 ps of the specification. That is the pin skew that the block tolerates from the chip's divider and tree (see the integration notes).
 
 Every leaf buffer drives at most eight sinks, the fanout limit of the kit's Liberty, and every port register is placed near its pin so that port budgets count from the mean arrival.
+
+Insertion delay. A balanced tree brings every register to the arrival of the farthest, so the least mean insertion delay that an outline allows is the delay to its farthest register: the route from the clock pin, repeated at the best distance on the trunk layers, plus the stages that a gated register has below the trunk (scripts/latency_floor.py on the placed database). At the slow corner, repeated sg13g2_buf_16 give 0.295 ns/mm on Metal4 (vertical) and 0.211 ns/mm on Metal5 (horizontal) (Repeaters and tie cells). The clock pin stands at the north edge 120 um from the west corner, and the farthest register, in the south-east corner of the macro array, lies 2,906 um across and 4,384 um down in the base outline (1.907 ns of route) and 2,544 um across and 4,377 um down in the reduced outline (1.828 ns). Below the trunk, the clock gate (sg13g2_slgcp_1 into a sg13g2_buf_16, 0.289 ns), the subtree's root (sg13g2_buf_16 into eight sg13g2_buf_8 over 200 um, 0.198 ns) and a leaf (sg13g2_buf_8 into eight register clock pins over 100 um, 0.137 ns) add 0.624 ns. The least insertion delay is therefore 2.53 ns in the base and 2.45 ns in the reduced outline, and the target for clk's mean register arrival at slow is 4.0 ns in both, above that least delay plus 30% (3.29 and 3.19 ns). The tree that the flow builds does not meet it (runs, rebuild_08): its root stands at the array's middle, gated branches cross the macro rows twice, and the builder's delay strings and the flow's balance buffers bring every register to the latest branch.
+
+Clock power. Two resizes follow the tree builder, before balancing. The builder makes its latency-balancing delay strings of its root buffer, sg13g2_buf_16; a string member whose one load is the next member, at the same point, becomes sg13g2_buf_2, which gives about the same delay into such a load for an eighth of the internal energy at typical (0.019 against 0.143 pJ a cycle, the kit's Liberty). The builder also takes sg13g2_buf_16 for most levels of the gated subtrees; one whose net loads at most 0.15 pF becomes sg13g2_buf_8, which gives 0.08 ns of transition at typical at that load, about half the sign-off bar, for half the internal energy. The balance rounds then even out the added delay.
 
 The tree is built and balanced on placement estimates, and routing moves the arrivals: in rebuild_02 the spread of clk's registers was 0.78 / 0.40 ns (slow / fast) at the tree stage, 0.84 / 0.43 ns on the global routes and 1.25 / 0.52 ns routed. Two corrections therefore follow on the global routes, before timing repair there. First, clk's late registers are brought into a window above the 0.5th percentile of the arrivals by taking out the tree stage's delay cells above them, nearest the register first, as long as every register below such a cell stays at or above the median at both corners. The window is the skew bar less the spread of the registers' own growth from the global routes to the routed database (1st to 99th percentile in rebuild_02: 0.34 ns at slow, 0.19 ns at fast), so 0.45 ns at slow and 0.20 ns at fast. Second, each SRAM clock is measured against its registers and moved to its advance, and s_axi_aclk's root delay is sized again.
 
@@ -313,6 +317,8 @@ Each channel holds a register at every macro pin that faces it (address, data, m
      - 104 um
 
 The height that the 1.4 aspect leaves beyond these minima is shared among the channels in proportion. The scripts in flow/ compute every coordinate from the core size and find the macros by instance path, so the same scripts serve both outlines. The pins are placed by the same rules in both: the fe_ group at the north end of the west edge and the dm_ group at its south end, in the interface's order; clocks, AXI4-Lite and irq on the north edge and resets and scan on the south edge, all within 1.95 mm of the west corner, the western two thirds of the reduced outline's edges.
+
+Placement density by region. scripts/density_regions.py reads a placed database by region: the west stripe, each channel across the array's width (channel 3 being the band below row 5), and the rest of the array (column gaps, the slot macros' column, halos). On the placed databases of rebuild_08 (9_place, after the placement repair), standard cells fill 2.9% of the base's west stripe, 27.9% of channel 1, 12.1% of channel 2, 5.2% of channel 3 and 7.9% of the rest of the array; in the reduced outline 0.8%, 31.4%, 15.3%, 5.3% and 8.0%. The global placer pulls the logic towards the macro pins that it serves: channel 1, which faces the pilot history, the sums and the symbol buffers, holds more than half of the cell area (57% in the base, 64% in the reduced outline), and the stripe keeps little beyond the port registers and the long-wire buffers of the buses that cross it. The whitespace therefore sits in the stripe and in the channels' unused width rather than in one place. The buses need it along their runs west through the channels and the stripe, where every region stays under a third full, so the repeaters and the register at each macro pin find sites; the densest region, channel 1, holds 4,011 of the 8,451 buffers and port cells that the base's repair had added by then (tie cells aside). The stripe's width follows from the outline's starting utilization, which the requirements fix, not from the logic's need.
 
 Reduced outline
 ~~~~~~~~~~~~~~~

@@ -312,3 +312,30 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - DRC and LVS clean, no antenna net; SIGNOFF PASS
      - 1,048,299
+   * - rebuild_08 trials, base (tie sharing, repeater distance; tree-stage variants)
+     - 72a08ce and working files (scratch folders)
+     - placement repair, tree stage; one carried to the global routes
+     - +0.056 (global routes)
+     - 0.000
+     - 
+     - 0 overflow
+     - tree-stage clock power estimate 17.6 -> 12.5 mW; cells added at the global routes 15,223
+     - 936,582
+   * - rebuild_08, base (adopted)
+     - ebff0a1
+     - full sign-off run
+     - +0.312
+     - 0.000
+     - +0.059
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS; clock power 8.26 mW
+     - 936,132
+   * - rebuild_08, reduced (adopted)
+     - ebff0a1
+     - full sign-off run
+     - +0.347
+     - 0.000
+     - +0.037
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS; clock power 7.85 mW
+     - 927,470

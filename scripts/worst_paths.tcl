@@ -1,7 +1,8 @@
 # Worst paths of one corner of a routed database, one corner a session (with two corners loaded the fast
 # view can take the slow corner's generated delays). For each path: start and end point, slack, the clock's
 # arrival at the launching and at the capturing register, and where both ends stand (um from the die's
-# lower left corner, with the floorplan region).
+# lower left corner, with the floorplan region). The launch arrival is the late one for setup and the early
+# one for hold, the capture arrival the other, both without the derates' path pessimism removal.
 #
 #   BUILD_DIR=... OUTLINE=base CORNER=slow CHECK=max COUNT=3 OUT=file openroad -no_init -exit scripts/worst_paths.tcl
 #
@@ -25,6 +26,8 @@ if {![file exists $spef]} { error "no extraction $spef" }
 read_spef $spef
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CRPR)]} { sta::set_crpr_enabled $::env(CRPR) }
+puts "clock reconvergence pessimism removal: [sta::crpr_enabled]"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,37 +46,70 @@ proc region {x y} {
   return "logic"
 }
 
-proc where {pin} {
+proc where {pin is_port} {
   global block dbu
-  set name [get_full_name $pin]
-  if {[regexp {^(.*)/[^/]+$} $name - inst_name]} {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL"} {
-      lassign [$inst getLocation] x y
-      return [format "(%.1f, %.1f) %s" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [region $x $y]]
+  if {$is_port} {
+    set bterm [$block findBTerm [get_full_name $pin]]
+    if {$bterm ne "NULL"} {
+      lassign [$bterm getFirstPinLocation] - x y
+      return [format "(%.1f, %.1f) port" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
+    return "(port, no pin)"
   }
-  set bterm [$block findBTerm $name]
-  if {$bterm ne "NULL"} {
-    lassign [$bterm getFirstPinLocation] - x y
-    return [format "(%.1f, %.1f) port" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  return [format "(%.1f, %.1f) %s" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [region $x $y]]
+}
+
+# the clock's arrival at a register's clock pin (late for setup, early for hold), or "-" for a port
+proc clock_arrival {pin is_port check} {
+  if {$is_port} { return "-" }
+  set inst [get_cells -of_objects $pin]
+  set clock_pins {}
+  foreach candidate [get_pins -quiet -of_objects $inst] {
+    if {[get_property $candidate is_clock]} { lappend clock_pins $candidate }
   }
-  return "(no location)"
+  if {![llength $clock_pins]} { return "-" }
+  set property [expr {$check eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]
+  return [format %.3f [get_property [lindex $clock_pins 0] $property]]
 }
 
 set out [open $::env(OUT) w]
 set ends [find_timing_paths -path_delay $check -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 if {![llength $ends]} { error "no timing paths found" }
-puts $out [format "# %s, %s corner, %s paths (%s), %d worst endpoints, read with %s" $stage $corner $check \
-  [expr {$check eq "max" ? "setup" : "hold"}] $count [file tail $spef]]
-puts $out "slack_ns\tlaunch_clock_ns\tcapture_clock_ns\tstart\tstart_location\tend\tend_location"
+# the path ends are read into plain values first: a later arrival query may search again and free them
+set rows {}
 foreach end $ends {
-  set path [$end path]
-  set pins [$path pins]
-  set start [lindex $pins 0]
-  set finish [$end pin]
-  puts $out [format "%.3f\t%.3f\t%.3f\t%s\t%s\t%s\t%s" [expr {1e9 * [$end slack]}] \
-    [expr {1e9 * [$end source_clk_latency]}] [expr {1e9 * [$end target_clk_delay]}] \
-    [get_full_name $start] [where $start] [get_full_name $finish] [where $finish]]
+  set pins [[$end path] pins]
+  # the path's pins run from its end back to its start, clock network included: the start is the output of
+  # the first register or SRAM on the way, else the path's first pin (an input port)
+  set start [lindex $pins end]
+  set end_cell [get_full_name [get_cells -quiet -of_objects [$end pin]]]
+  foreach pin [lreverse $pins] {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+    if {[get_full_name [get_cells -of_objects $pin]] eq $end_cell} break
+    if {[regexp {^(sg13g2_(sdf|df|dl)|RM_IHPSG13)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set start $pin
+      break
+    }
+  }
+  lappend rows [list [expr {1e9 * [$end slack]}] [get_full_name $start] [get_full_name [$end pin]]]
+}
+set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
+puts $out [format "# %s, %s corner, %s paths (%s), %d worst endpoints over all path groups, read with %s" $stage $corner \
+  $check [expr {$check eq "max" ? "setup" : "hold"}] $count [file tail $spef]]
+puts $out "slack_ns\tlaunch_clock_ns\tcapture_clock_ns\tstart\tstart_location\tend\tend_location"
+foreach row $rows {
+  lassign $row slack start_name end_name
+  set start [get_pins -quiet $start_name]
+  set start_port [expr {![llength $start]}]
+  if {$start_port} { set start [get_ports $start_name] }
+  set finish [get_pins -quiet $end_name]
+  set finish_port [expr {![llength $finish]}]
+  if {$finish_port} { set finish [get_ports $end_name] }
+  puts $out [format "%.3f\t%s\t%s\t%s\t%s\t%s\t%s" $slack \
+    [clock_arrival $start $start_port $check] \
+    [clock_arrival $finish $finish_port [expr {$check eq "max" ? "min" : "max"}]] \
+    $start_name [where $start $start_port] $end_name [where $finish $finish_port]]
 }
 close $out

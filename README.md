@@ -2,22 +2,22 @@
 
 busselton-mer is the ISDB-T segmented MER analyzer block of a broadcast measurement ASIC. It takes one FFT bin every 11 cycles from the OFDM front end, classifies each carrier, estimates the channel from the scattered pilots, equalizes every cell, decodes TMCC, and accumulates the modulation error ratio per carrier and per layer. It also deinterleaves one selected segment in frequency and time and sends it to the demapper. The block is hardened flat on IHP SG13G2 at 89.40 MHz, with about 32,000 standard cells and 16 SRAM macros, in a base outline for stepping A and a reduced outline for stepping B.
 
-<img src="runs/rebuild_07.png" width="240" alt="routed base outline, 3.29 x 4.60 mm: logic in the west stripe and the channels, the macro array to the east with the two small stores in row 2's third column"> <img src="runs/rebuild_07_reduced.png" width="215" alt="routed reduced outline, 2.94 x 4.60 mm: the same array with the west stripe narrowed">
+<img src="runs/rebuild_08.png" width="240" alt="routed base outline, 3.29 x 4.60 mm: logic in the west stripe and the channels, the macro array to the east with the two small stores in row 2's third column"> <img src="runs/rebuild_08_reduced.png" width="215" alt="routed reduced outline, 2.94 x 4.60 mm: the same array with the west stripe narrowed">
 
-Base outline (left, stepping A) and reduced outline (right, stepping B), routed, drawn from their GDS in rebuild_07.
+Base outline (left, stepping A) and reduced outline (right, stepping B), routed, drawn from their GDS in rebuild_08.
 
 The documents are in doc/: the specification with its floorplan and clock plan (doc/specification.rst), the ports and registers (doc/interface.rst), the integration notes with the hand-off views (doc/integration.rst), the pin order (doc/pin_order.rst), the design review table and the test plan. Runs of the flow and their records are in runs/.
 
 ## Targets and results
 
-Every figure comes from rebuild_07 (runs/rebuild_07.rst), whose flow is the one at the head: `make signoff` at commit dd7af9c in a clean clone from an empty build folder, both outlines side by side at 8 and 7 threads, every stage and the full sign-off run of each, with the hand-off views and `signoff run --release` on the same databases. Release 1.0's figures came from rebuild_03 (runs/rebuild_03.rst).
+Every figure comes from rebuild_08 (runs/rebuild_08.rst), whose flow is the one at the head: `make signoff` at commit ebff0a1 in a clean clone from an empty build folder, both outlines side by side at 8 and 7 threads, every stage and the full sign-off run of each, with the hand-off views and `signoff run --release` on the same databases. Release 1.1's figures came from rebuild_07 (runs/rebuild_07.rst), release 1.0's from rebuild_03.
 
 | Target | Specification | Base outline | Reduced outline |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS busselton_mer: 29 passed, none open | SIGNOFF PASS busselton_mer_reduced: 30 passed, none open (frozen and goals included) |
-| Core clock | 89.40 MHz (11.186 ns), every corner with 5% OCV, 0.34 ns setup uncertainty, extracted parasitics | setup met in both modes at every corner, worst +0.364 ns | setup met in both modes at every corner, worst +0.206 ns |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS busselton_mer: 28 passed, none open | SIGNOFF PASS busselton_mer_reduced: 29 passed, none open (frozen included) |
+| Core clock | 89.40 MHz (11.186 ns), every corner with 5% OCV, 0.34 ns setup uncertainty, extracted parasitics | setup met in both modes at every corner, worst +0.312 ns | setup met in both modes at every corner, worst +0.347 ns |
 | AXI4-Lite clock | 44.70 MHz, synchronous to the core clock, 0.5 ns of pin skew allowed between the clocks | met with the core clock | met with the core clock |
-| Hold | met at every corner in both modes | worst +0.073 ns | worst +0.065 ns |
+| Hold | met at every corner in both modes | worst +0.059 ns | worst +0.037 ns |
 | Throughput | one bin every 11 cycles | 11.0 cycles per bin (bench_bin_interval_cycles) | same netlist |
 | Testbench | self-checking, written from the specification | 6 runs pass, every dm_ cell judged | same netlist |
 | Mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30 and 14 of 20 | same netlist |
@@ -25,11 +25,15 @@ Every figure comes from rebuild_07 (runs/rebuild_07.rst), whose flow is the one 
 | Size | about 32,000 standard cells, INTERP_TAPS 6 to 12 | 31,786 logic cells with INTERP_TAPS = 10 | same netlist (frozen check: logic, ports, pins and pin order kept) |
 | Starting utilization | 50% base, 56% reduced | 50.0% (3.27 x 4.59 mm core) | 56.0% (2.92 x 4.59 mm core; scripts/check_outline.py) |
 | Pins | reduced: west, north and south pins at the base's coordinates, none on the east edge | 64 west, 117 north, 20 south | 201 of 201 at the base's coordinates, 0 east (scripts/check_outline.py) |
-| Clock trees | fanout 8, clock-pin slew 150 ps at typical, port registers within the port-skew bar | met (clocks 16 of 16), worst clock-pin slew 98 ps, port skew 0.222 ns | met (clocks 16 of 16), worst clock-pin slew 79 ps, port skew 0.251 ns |
-| Clock plan | register skew 0.80 ns at slow and 0.40 ns at fast; SRAM clocks ahead of every register at their pins by the clock plan's window; s_axi_aclk within 0.3 ns of clk | not met: skew 0.900 / 0.532 ns; 13 of 16 SRAMs inside the window (pilot history 0.632 / 0.204 ns, frequency deinterleaver buffers 0 and 1 down to 0.275 ns at fast); s_axi_aclk +0.241 / -0.029 ns | not met: skew 0.924 / 0.464 ns; 13 of 16 SRAMs inside the window (time deinterleaver bank 1 0.516 / 0.286 ns, buffer 1 and pilot history); s_axi_aclk +0.205 / -0.024 ns |
+| Clock trees | fanout 8, clock-pin slew 150 ps at typical, port registers within the port-skew bar | met (clocks 16 of 16), worst clock-pin slew 99 ps, port skew 0.424 ns | met (clocks 16 of 16), worst clock-pin slew 86 ps, port skew 0.309 ns |
+| Clock plan | register skew 0.80 ns at slow and 0.40 ns at fast; SRAM clocks ahead of every register at their pins by the clock plan's window; s_axi_aclk within 0.3 ns of clk | not met: skew 0.824 / 0.426 ns; 5 of 16 SRAMs inside the window (per-carrier sums 0 0.435 / 0.173 ns, previous-cell store 0.416 / 0.169 ns); s_axi_aclk +0.337 / +0.048 ns | not met: skew 0.889 / 0.448 ns; 12 of 16 SRAMs inside the window (symbol buffer 1 down to 0.200 ns at fast); s_axi_aclk +0.304 / +0.098 ns |
+| Clock insertion delay | clk's mean register arrival at slow at most 4.0 ns (least the outline allows: 2.53 ns base, 2.45 ns reduced) | not met: 5.39 ns (rebuild_07 5.39) | not met: 4.55 ns (rebuild_07 4.82) |
 | Electrical | Liberty's slew, capacitance and fanout limits | met (19 of 19) | met (19 of 19) |
-| Power | (no limit) | 25.6 mW at typical on the workload run (clock 12.6, macros 7.2) | 24.6 mW at typical on the workload run (clock 11.6, macros 7.2) |
-| Static IR drop | 3% per rail | 0.076%, fed over the TopMetal1 pins | 0.105%, fed over the TopMetal1 pins |
+| Clock power | at typical on the workload run, at most 10.1 mW base, 9.25 mW reduced | met: 8.26 mW (rebuild_07 12.61) | met: 7.85 mW (rebuild_07 11.56) |
+| Power | (no limit) | 21.2 mW at typical on the workload run (clock 8.3, macros 7.2) | 20.7 mW at typical on the workload run (clock 7.9, macros 7.2) |
+| Added cells | at most 15,000 after scan insertion (scripts/added_cells.py) | not met: 15,163 (rebuild_07 20,002) | met: 14,365 (rebuild_07 20,192) |
+| Cell area | standard cells at most 0.95 mm2 | met: 936,132 um2 (rebuild_07 1,047,803) | met: 927,470 um2 (rebuild_07 1,048,299) |
+| Static IR drop | 3% per rail | 0.067%, fed over the TopMetal1 pins | 0.076%, fed over the TopMetal1 pins |
 | Routing, antenna | no opens, shorts or router violations; no antenna fault | clean, no antenna net | clean, no antenna net |
 | Equivalence, gate-level simulation | final netlist equal to the synthesized one and to the RTL | equiv, rtl and gatesim pass | equiv, rtl and gatesim pass |
 | DRC and LVS | clean | DRC (the kit's main rules) and LVS clean | DRC (the kit's main rules) and LVS clean |
@@ -37,23 +41,26 @@ Every figure comes from rebuild_07 (runs/rebuild_07.rst), whose flow is the one 
 
 ## Status
 
-Both outlines pass the sign-off command: SIGNOFF PASS for busselton_mer and busselton_mer_reduced from one `make signoff` at one commit from an empty build folder (rebuild_07). The block is nevertheless not signed off by the project's own terms, because its clock-plan check (scripts/check_clocks.py) fails on both outlines. What is closed and what is open:
+Both outlines pass the sign-off command: SIGNOFF PASS for busselton_mer and busselton_mer_reduced from one `make signoff` at one commit from an empty build folder (rebuild_08). The block is nevertheless not signed off by the project's own terms, because its clock-plan check (scripts/check_clocks.py) fails on both outlines, and two release 1.2 targets are not met. What is closed and what is open:
 
 Closed
-- Every sign-off check of both outlines from one rebuild (rebuild_07), with the four-state and scan-shift checks, and for the reduced outline its frozen netlist, pins and pin order against the base (frozen 4 of 4), starting utilization 56.0% and every west, north and south pin at the base's coordinates (scripts/check_outline.py).
-- Hand-off views of both outlines by `make handoff` and `make reduced-handoff`, whose checks pass on rebuild_07's databases (LEF, pin table, GDS, both netlists, Liberty at three corners, SDC of both modes at three corners, SPEF), each timing view written in a session with its own corner alone; the pin tables of the two outlines are identical on the west, north and south edges (`make check-pin-order`).
-- Clock gates placed among their registers, gated subtrees balanced by the tree builder, clock wires cut at 500 um except across the stacked macro rows, where no site is free, the tree's inner nets routed at twice the default spacing; no routed-stage ECO touches the clock trees. The SRAM pins' slew and load limits are met with a margin that the repairs keep.
-- The repair stages remove the strings of setup-repair buffers that had cost the reduced outline up to 4.9 ns on its worst path (runs/reduced_01.rst).
-- `signoff run --release` passes on both levels (SIGNOFF PASS, 30 and 31 checks passed, runs/rebuild_07.rst).
-- No antenna net: a buffer whose input still breaks the antenna rule after the ECO rounds' diode rounds is resized to a larger gate (flow/eco.tcl; rebuild_05's base had failed sign-off on one such net).
-- Every dm_ cell is judged by the testbench, and both former mutant survivors without a reason have one (doc/verification.rst).
+- Every sign-off check of both outlines from one rebuild (rebuild_08), with the four-state and scan-shift checks, and for the reduced outline its frozen netlist, pins and pin order against the base (frozen 4 of 4), starting utilization 56.0% and every west, north and south pin at the base's coordinates (scripts/check_outline.py).
+- Hand-off views of both outlines by `make handoff` and `make reduced-handoff`, whose checks pass on rebuild_08's databases (LEF, pin table, GDS, both netlists, Liberty at three corners, SDC of both modes at three corners, SPEF), each timing view written in a session with its own corner alone; the pin tables of the two outlines are identical on the west, north and south edges (`make check-pin-order`).
+- Clock power at typical on the workload run: 8.26 mW (base) and 7.85 mW (reduced), against 12.61 and 11.56 mW in release 1.1, from two resizes after the tree builder (its delay strings' members to sg13g2_buf_2, lightly loaded sg13g2_buf_16 to sg13g2_buf_8) and clock wires cut at 770 um. scripts/clock_power.py splits the figure by part of the tree, gives each gate's enable activity and the ungated registers' changes per slot (runs/rebuild_08.rst).
+- Repeater distance derived for each layer from the kit's slow Liberty and the layer values (scripts/repeater_distance.py, specification, Repeaters and tie cells) and used by the repairs (1,120 um) and the clock tree (770 um); one tie cell for up to eight constant pins within 40 um. Long-wire buffers 2,904 / 2,795 (6,434 / 6,420 before), tie cells 314 (2,228), standard-cell area 936,132 / 927,470 um2 (1,047,803 / 1,048,299), within the 0.95 mm2 target; the reduced outline's added cells are within 15,000 (14,365).
+- The least clock insertion delay of each outline is derived (scripts/latency_floor.py, specification, Clock plan: 2.53 ns base, 2.45 ns reduced), and the placement density is read by region (scripts/density_regions.py, specification, Floorplan).
+- The rebuild record quotes the worst setup and hold paths of each outline (`make worst-paths`), and the flow's hold was compared with sign-off's at the 20 worst endpoints of each outline (runs/rebuild_08.rst).
+- `signoff run --release` passes on both levels (runs/rebuild_08.rst).
+- No antenna net; the repair stages remove strings of setup-repair buffers (runs/reduced_01.rst); every dm_ cell is judged by the testbench, and both former mutant survivors without a reason have one (doc/verification.rst).
 
 Open
-- The clock plan's own check (scripts/check_clocks.py, two rows in signoff/pending): register skew on the base 0.900 / 0.532 ns at slow / fast against 0.80 / 0.40 ns, and on the reduced outline 0.924 / 0.464 ns, with three SRAMs of each outline short of their least advance (the pilot history down to 0.204 ns at fast against 0.33 ns). Sign-off's hold, slack and clocks checks pass on both regardless. Seven rebuilds of the base and five of the reduced outline have been run against it (runs/rebuild_01.rst to runs/rebuild_07.rst). Against release 1.0 (rebuild_03: 1.098 / 0.474 ns and 1.941 / 1.043 ns), the tree's delay strings are gathered at their driver, the trim on the global routes moves delay below the branches without a late register, and the tree's inner nets keep twice the default spacing on Metal4 and Metal5, which took the coupling off most crossings of the macro rows; the base's fast-corner spread is 0.058 ns worse than release 1.0's, everything else of the check better. What is left, traced on the routed base: its whole tail (the frequency deinterleaver's output registers) and its three short SRAMs are behind one crossing of two macro rows that the router took down to Metal2 25 times beside the signal nets' track changes (0.304 ns routed against 0.147 ns estimated), and two dozen clock nets cross each 40 um column gap side by side. The next attempt is a tree with one trunk per gap and row crossing, or the signal nets kept off the tracks beside the clock crossings.
-- The long-wire and fanout buffers (about 6,400 and 5,400 in each outline) are counted by bus and cause (scripts/added_cells.py) but were not reduced.
-- Release 1.2 targets, with no run yet (doc/design_review.rst, I8 to I13): clk's mean register arrival at slow at most 4.0 ns (5.39 ns in the base and 4.82 ns in the reduced outline, rebuild_07's hand-off SDC); clock power at typical on the workload run at most 10.1 mW (base, 12.61 in rebuild_07) and 9.25 mW (reduced, 11.56); at most 15,000 cells added after scan insertion (20,002 and 20,192) and at most 0.95 mm2 of standard-cell area (1,047,803 and 1,048,299 um2) in each outline; a designed clock trunk across the macro array; the hold difference between the flow's extraction and sign-off traced; worst paths quoted in the rebuild records. None of these is met or started in the layout; the figures above stay rebuild_07's at commit dd7af9c.
+- The clock plan's own check (scripts/check_clocks.py, two rows in signoff/pending): register skew on the base 0.824 / 0.426 ns at slow / fast against 0.80 / 0.40 ns, with 11 SRAMs short of their least advance (per-carrier sums 0 down to 0.173 ns at fast against 0.33 ns) and s_axi_aclk's registers +0.337 ns from clk's mean at slow (limit 0.3); on the reduced outline 0.889 / 0.448 ns, four SRAMs short, s_axi_aclk +0.304 ns. Sign-off's hold, slack and clocks checks pass on both regardless. Eight rebuilds of the base and six of the reduced outline have been run against it (runs/rebuild_01.rst to runs/rebuild_08.rst). Register skew is closer to its bars than in release 1.1 (0.900 / 0.532 and 0.924 / 0.464 ns), but the resizes for clock power changed the tree delays against which the SRAM taps and s_axi_aclk's root chain are sized. The cause that remains is the tree's structure: its root at the array's middle and branches that cross the macro rows twice.
+- clk's mean register arrival at slow: 5.39 ns (base) and 4.55 ns (reduced) against 4.0 ns. The designed clock trunk across the macro array (one trunk down the west stripe, one branch per channel, one net per gap and row crossing) that it needs was not attempted (doc/design_review.rst, I8 and I9).
+- Cells added after scan insertion in the base: 15,163 against 15,000. The longer repeater distance put 247 more antenna diodes into the ECO rounds and the lighter clock tree 359 more clock-tree cells (runs/rebuild_08.rst).
+- Hold correlation (doc/design_review.rst, I12): the two extractions agree to the picosecond, but sign-off reads the base's worst hold 0.050 ns higher than the flow, not traced further, and in the reduced outline a one-corner reading finds a -0.001 ns hold path that the flow's two-corner final stage hid and sign-off passes (+0.037 ns). The ECO rounds and the final stage still load both corners in one session.
+- The fanout buffers (about 5,400 in each outline, under the Liberty's fanout limit of 8) are counted but not reduced.
 
-Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of symbol 0 when that symbol is under hold and the first after enable, which the specification does not define; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own extraction reads hold at fast 0.016 ns (base) and 0.030 ns (reduced) where sign-off reads 0.073 and 0.065 ns, a difference that was not traced.
+Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of symbol 0 when that symbol is under hold and the first after enable, which the specification does not define; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own final stage reads hold at fast with both corners loaded in one session (I12 above).
 
 The RTL is frozen at commit 0660cd4: the RTL files and design.json have not changed since, and the runs above did not call for a change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
