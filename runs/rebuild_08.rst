@@ -363,6 +363,28 @@ databases:
 Channel 1 takes 7,854 of the base's added cells at the end (8,056 in the reduced outline); no region is
 more than 36% full.
 
+Hand-off and release
+--------------------
+
+``make handoff`` and ``make reduced-handoff`` in the run's clone, on its final databases, wrote every view
+and their checks passed (build/*/handoff/checks.txt), each timing view in a session with its own corner
+alone. ``make check-pin-order``: the 64 west, 117 north and 20 south pins identical in the two pin tables;
+``make pin-order`` wrote doc/pin_order.rst unchanged. The hand-off SDC states mean arrivals of
+5.344 / 3.432 / 2.356 ns for clk and 5.697 / 3.557 / 2.414 ns for s_axi_aclk at slow, typical and fast in
+the base, 4.497 / 2.862 / 1.942 and 4.820 / 3.018 / 2.051 ns in the reduced outline (doc/integration.rst).
+
+``signoff run --release`` on each level, on rebuild_08's databases in the run's clone, after the runs above
+had written runs/signoff.csv, side by side (``-j 8`` and ``-j 7``):
+
+* busselton_mer: ``SIGNOFF PASS busselton_mer: 29 passed; not applicable: lock, frozen, rebuilt, levels,
+  faults``; the record check compared the 16 recorded figures and passed. The kit's extra DRC rules were
+  not run (a release of over 10,000 cells, as the command notes).
+* busselton_mer_reduced: ``SIGNOFF PASS busselton_mer_reduced: 30 passed; not applicable: lock, rebuilt,
+  levels, faults``, with frozen, goals and record among the passed checks.
+
+Neither release run judges the project's own clock check, which fails on both outlines as above. The lock
+check had nothing to judge in the clone; ``signoff lock`` passes in the project's checkout.
+
 Decision
 --------
 

@@ -64,6 +64,10 @@ Known weaknesses: mutant survivors are listed with their reasons in doc/verifica
 
 The RTL is frozen at commit 0660cd4: the RTL files and design.json have not changed since, and the runs above did not call for a change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
+## Release 1.2
+
+Version 1.2 is tagged v1.2. Its layouts, views and figures come from rebuild_08 at commit ebff0a1; the files that build them are the same at the tagged commit (later commits add the worst-path target and scripts, and documents). Against release 1.1 it changes the flow only: the repeater distance derived for each layer and used by the repairs and the clock tree, tie cells shared among nearby constant pins, and the two clock-buffer resizes for clock power (specification, Clock plan and Repeaters and tie cells). The netlist is the same (RTL frozen at 0660cd4). `signoff run --release` passes on busselton_mer and busselton_mer_reduced. Met at this release: clock power (8.26 and 7.85 mW), standard-cell area (936,132 and 927,470 um2), the reduced outline's added cells (14,365). Open at this release, as listed under Status and in signoff/pending: the project's own clock-plan check on both outlines, clk's insertion delay (5.39 and 4.55 ns against 4.0 ns) with the designed trunk it needs, the base's added cells (15,163 against 15,000), and the hold reading of the flow's two-corner sessions.
+
 ## Release 1.1
 
 Version 1.1 is tagged v1.1. Its layouts, views and figures come from rebuild_07 at commit dd7af9c; the files that build them are the same at the tagged commit. Against release 1.0 it changes the flow only: the clock tree's delay strings, the trim on the global routes and the spacing rule on the tree's inner nets (specification, Clock plan), and the antenna resize in the ECO rounds. The netlist is the same (RTL frozen at 0660cd4). `signoff run --release` passes on busselton_mer and busselton_mer_reduced. Open at this release, as listed under Status and in signoff/pending: the project's own clock-plan check on both outlines (register skew 0.900 / 0.532 ns and 0.924 / 0.464 ns against 0.80 / 0.40 ns; three SRAMs of each outline short of their least advance), and the long-wire and fanout buffers, which are counted but not reduced.
