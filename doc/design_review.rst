@@ -148,7 +148,7 @@ The implementation of the base outline was reviewed against the plan after its f
      - The clock costs about half of the block's power: 12.61 of 25.64 mW at typical on the workload run in the base, 11.56 of 24.62 mW in the reduced outline (rebuild_07 sign-off).
      - medium
      - The tree builder's delay-string members become sg13g2_buf_2 and its lightly loaded sg13g2_buf_16 (at most 0.15 pF) become sg13g2_buf_8 (specification, Clock plan). scripts/clock_power.py splits sign-off's clock power by part from its per-instance figures and gives each gate's enable activity and the ungated registers' changes per slot.
-     - rebuild_08: 8.26 mW (base) and 7.85 mW (reduced), targets 10.1 and 9.25 met. Tree above the gates 6.56 mW, gated subtrees 1.40, register clock pins 0.29, SRAM clock pins 0.01 (base); 95.4% of clk's register clock pins under a gate; 110 of 177 gates pass under 1% of the cycles. No breakdown of rebuild_07 (its databases were lost); no RTL change, since all register clock pins together take 0.29 mW.
+     - rebuild_08: 8.26 mW (base) and 7.85 mW (reduced), targets 10.1 and 9.25 met. Tree above the gates 6.56 mW, gated subtrees 1.40, register clock pins 0.29, SRAM clock pins 0.01 (base); 95.4% of clk's register clock pins under a gate; 110 of 177 gates pass under 1% of the cycles. No breakdown of rebuild_07 (its databases are no longer kept); no RTL change, since all register clock pins together take 0.29 mW.
    * - I11
      - Placement and global-route repair cut wires at 400 um, which gives 6,434 long-wire buffers in the base, and one tie cell stands at each constant pin (2,228, mostly the SRAMs' BIST and mask pins and the reset pins of registers without a reset). 20,002 cells are added after scan insertion in the base, 20,192 in the reduced outline, and standard-cell area ends at 1,047,803 and 1,048,299 um2.
      - medium

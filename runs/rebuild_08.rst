@@ -298,8 +298,8 @@ Liberty); the parts add up to sign-off's clock figure to the microwatt::
   SRAM clock pins                       0.008                    0.008
   clock in all                          8.258                    7.852
 
-The same breakdown of rebuild_07 was not made: its databases were in a cache that was lost before this
-session, and rebuilding them takes a full run. Its sign-off figure (12.61 / 11.56 mW) is the only one
+The same breakdown of rebuild_07 was not made: its databases are no longer kept, and rebuilding them
+takes a full run. Its sign-off figure (12.61 / 11.56 mW) is the only one
 before. The trials' estimates (Trials, above) show where the difference came from: the delay strings and
 the gated subtrees' sg13g2_buf_16 levels.
 
