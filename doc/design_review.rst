@@ -158,9 +158,9 @@ The implementation of the base outline was reviewed against the plan after its f
      - The flow's own extraction reads hold at fast +0.016 ns (base) and +0.030 ns (reduced outline) where sign-off reads +0.073 and +0.065 ns. The repairs act on the flow's figures, so a pessimistic flow buys hold buffers (2,365 in the base).
      - medium
      - Compared at the 20 worst hold endpoints at fast, one corner a session (scripts/worst_paths.tcl), with the flow's extraction and with sign-off's.
-     - rebuild_08: the two extractions give the same 20 endpoints and slacks to the picosecond in both outlines, so the parasitics are not the cause. In the base the one-corner reading (+0.009 ns) equals the flow's; sign-off reads +0.059 ns, 0.050 ns more, not traced further. In the reduced outline the one-corner reading finds a -0.001 ns path that the flow's two-corner final stage hid (+0.008 ns) and sign-off passes (+0.037 ns). Open: the ECO rounds and final stage still load both corners in one session.
+     - rebuild_08: the two extractions give the same 20 endpoints and slacks to the picosecond in both outlines, so the parasitics are not the cause. In the base the one-corner reading (+0.009 ns) equals the flow's; sign-off reads +0.059 ns, 0.050 ns more, not traced further. In the reduced outline the one-corner reading finds a -0.001 ns path (port s_axi_wstrb[0] to u_regs.access_strobe[0]) that the flow's two-corner final stage hid (+0.008 ns) and sign-off passes (+0.037 ns). Open: the ECO rounds and final stage still load both corners in one session.
    * - I13
      - The rebuild records give no final worst paths.
      - low
      - ``make worst-paths`` (scripts/worst_paths.tcl) gives the three worst setup paths at slow and the worst hold endpoints at fast of a final database, with the clock arrival at each end and the location of both.
-     - rebuild_08's record quotes them for both outlines, read with the flow's extraction rather than from the sign-off run. One reduced-outline hold path's start point was not read (the script names the end register for a path that starts at a port). Partly closed.
+     - rebuild_08's record quotes them for both outlines, read with the flow's extraction in sessions of one corner each, not taken from the sign-off run's own reports. Closed.

@@ -250,8 +250,8 @@ Reduced outline, setup at slow::
 
 Reduced outline, hold at fast::
 
-  -0.001  - / 2.235          a path into u_regs.access_strobe[0]/D (1,695.8, 3,810.2); the script's start
-                             column names the end register itself, so the start was not read
+  -0.001  - / 2.235          port s_axi_wstrb[0] (393.6, 4,599.9) -> u_regs.access_strobe[0]/D (1,695.8, 3,810.2)
+                             (start read again after the script was corrected to name a port as start)
   0.008   1.773 / 2.123      sum_address[1] (1,674.2, 3,836.7) -> u_mer.sum_word[0]/D (1,690.1, 3,866.9)
   0.031   1.731 / 2.095      eq_tag[45] (1,601.3, 3,572.1) -> event_mer_done/D (1,644.0, 3,753.5)
 
@@ -272,7 +272,8 @@ fast, each in a session with the fast corner alone:
 * In the base, the one-corner session reads +0.009 ns, as the two-corner final stage did. Sign-off's
   +0.059 ns is 0.050 ns more, exactly the hold uncertainty within clk; the setup figures differ by 0.194 ns
   (+0.118 against +0.312). What sign-off does differently was not read: its analysis is its own.
-* In the reduced outline the one-corner session finds a path into u_regs.access_strobe[0]/D at -0.001 ns,
+* In the reduced outline the one-corner session finds the path from the port s_axi_wstrb[0] into
+  u_regs.access_strobe[0]/D at -0.001 ns,
   which the two-corner final stage did not show (its worst, +0.008 ns, is the second endpoint here). This
   is the trap that the sign-off command's notes name for hand-off views: with several corners loaded, the
   fast view takes delays that are not its own. Sign-off passes that path. The flow's ECO rounds and final
