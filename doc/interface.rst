@@ -123,7 +123,7 @@ The west pins are listed in their order from north to south. The ``fe_`` group s
 Carrier input
 -------------
 
-The front end delivers the bins of each symbol in ascending carrier index from 0 to Nc-1, one bin per ``fe_valid`` pulse, with at least 11 cycles between pulses. A carrier index lower than the previous one starts a symbol. A pulse less than 11 cycles after the previous one is an overrun: the bin is dropped and ``INPUT_ERROR`` is set. A carrier index that is neither the previous index plus one nor lower than it is a sequence error: the bin is taken, the PRBS position and the special-carrier list follow the index (list entries below it are passed over), and ``INPUT_ERROR`` is set. Bins are accepted only while ``CONTROL.ENABLE`` is set.
+The front end delivers the bins of each symbol in ascending carrier index from 0 to Nc-1, one bin per ``fe_valid`` pulse, with at least 11 cycles between pulses. The front end must end every symbol with carrier Nc-1 (a forward jump to it is a sequence error). A carrier index lower than the previous one starts a symbol. A pulse less than 11 cycles after the previous one is an overrun: the bin is dropped and ``INPUT_ERROR`` is set. A carrier index that is neither the previous index plus one nor lower than it is a sequence error: the bin is taken, the PRBS position and the special-carrier list follow the index (list entries below it are passed over), and ``INPUT_ERROR`` is set. Bins are accepted only while ``CONTROL.ENABLE`` is set. A symbol cut short, by a lower carrier index or by clearing ``ENABLE``, is not read out, gives no TMCC or AC1 bit and does not advance the frame symbol count.
 
 Cell output
 -----------
@@ -133,7 +133,7 @@ After reset every dm_ output is 0. For each symbol, the block sends the Nd data 
 AXI4-Lite slave
 ---------------
 
-The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and asserts ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. A read is taken with ``s_axi_arready``. When a read and a write are both waiting in the same cycle, the write is taken first. The order of a read and a write that reach the slave in different cycles is the order of arrival. Every transfer completes in the clk domain, so a read always returns the value after every earlier write. A register access takes about 9 s_axi_aclk cycles from the address handshake to the next transfer, and a window access up to 11 clk cycles more. Write strobes are honored for registers; a window access with a strobe other than 4'b1111 writes the whole word.
+The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and asserts ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. A read is taken with ``s_axi_arready``. When a read and a write are both waiting in the same cycle, the write is taken first. The order of a read and a write that reach the slave in different cycles is the order of arrival. Every transfer completes in the clk domain, so a read always returns the value after every earlier write. A register access takes up to 11 s_axi_aclk cycles from the address handshake to the next transfer, and a register read is answered after 7. A window access takes up to 16 clk cycles more. Write strobes are honored for registers; a window access with a strobe other than 4'b1111 writes the whole word.
 
 Responses are ``OKAY`` except in the cases below. A read of an address that holds no register returns 0 with ``OKAY``, and a write to it is ignored with ``OKAY``. Writes to read-only registers are ignored.
 
@@ -159,7 +159,7 @@ Responses are ``OKAY`` except in the cases below. A read of an address that hold
    * - ``rst_n`` asserted with a transfer in progress
      - A write is not done, and a read returns 0. Both answer ``SLVERR``. While the clk domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low.
    * - First transfer after a reset ends
-     - Served normally from the first cycle in which the slave is out of reset. A transfer waits until both domains are out of reset.
+     - Served normally from the first cycle in which the slave is out of reset. A transfer waits until both domains are out of reset and is then taken within five s_axi_aclk cycles.
 
 Resets
 ------
@@ -198,7 +198,7 @@ Addresses are byte addresses. Every register is 32 bits wide. Fields not listed 
      - STATUS
      - RO
      - 00000000
-     - [0] FRAME_LOCKED, [1] SP_LOCKED, [2] TDI_FILLED, [3] MER_BUSY, [6:4] DQPSK layers A, B, C, [7] HOLD, [15:8] FRAME_SYMBOL, [17:16] SP_PHASE
+     - [0] FRAME_LOCKED, [1] SP_LOCKED, [2] TDI_FILLED, [3] MER_BUSY, [6:4] DQPSK layers A, B, C (set for each used layer of the parameters in use that is DQPSK), [7] HOLD, [15:8] FRAME_SYMBOL (the current symbol's, stepping to the next symbol's number at carrier Nc-1), [17:16] SP_PHASE (the phase search's phase of the current symbol, set at each symbol start, also while the frame is locked, when the tracker uses FRAME_SYMBOL mod 4)
    * - 0x000C
      - IRQ_STATUS
      - W1C
@@ -223,7 +223,7 @@ Addresses are byte addresses. Every register is 32 bits wide. Fields not listed 
      - MER_CONTROL
      - WO
      - 
-     - [0] START
+     - [0] START. Reads 0.
    * - 0x0020
      - BIN_COUNT
      - RO
@@ -238,17 +238,17 @@ Addresses are byte addresses. Every register is 32 bits wide. Fields not listed 
      - CLASS_COUNT_0
      - RO
      - 00000000
-     - Last complete symbol: [12:0] data cells, [25:16] scattered pilots
+     - Previous symbol, taken at each symbol start: [12:0] data cells, [25:16] scattered pilots
    * - 0x002C
      - CLASS_COUNT_1
      - RO
      - 00000000
-     - Last complete symbol: [9:0] continual pilots, [25:16] TMCC
+     - Previous symbol, taken at each symbol start: [9:0] continual pilots, [25:16] TMCC
    * - 0x0030
      - CLASS_COUNT_2
      - RO
      - 00000000
-     - Last complete symbol: [9:0] AC1, [25:16] AC2
+     - Previous symbol, taken at each symbol start: [9:0] AC1, [25:16] AC2
    * - 0x0034
      - TMCC_STATE
      - RO
@@ -278,7 +278,7 @@ Addresses are byte addresses. Every register is 32 bits wide. Fields not listed 
      - AC_BITS
      - RO
      - 00000000
-     - [7:0] AC1 bits of segment position AC_SEGMENT in the last symbol, first carrier in bit 0, [11:8] their number
+     - Taken at carrier Nc-1 of each symbol: [7:0] AC1 bits of segment position AC_SEGMENT in that symbol, first carrier in bit 0, [11:8] their number
    * - 0x0080, 0x00A0, 0x00C0
      - MER_ERROR_LO (A, B, C)
      - RO

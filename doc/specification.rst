@@ -97,17 +97,17 @@ Special-carrier list
 
 Firmware loads the table store (1024 words of 16 bits). Words 0 to 383 hold the intra-segment randomization table. Words 384 to 1023 hold the special-carrier list in ascending carrier order, each entry with the carrier index in bits 12:0 and the class in bits 15:13: 1 CP, 2 TMCC, 3 AC1, 4 AC2, 7 terminator. The list ends with a terminator or at word 1023. The tracker reads it once per symbol, one entry per slot, ahead of the carriers. After a jump in carrier index the entries below the carrier are passed over at one per slot, so listed carriers just after the jump can be misclassified. The list holds 640 entries, which covers mode 3 with all 13 segments differential (13 x 48 + 2 = 626).
 
-Segment types follow the parameters in use: a segment of a DQPSK layer is differential, every other segment coherent. When the parameters in use change the type of any segment, the list no longer matches the signal. The tracker then clears ``CONTROL.LIST_READY``, sets ``LIST_STALE``, and holds the block: MER accumulation stops and the time deinterleaver is kept in restart. A symbol is under hold when ``LIST_READY`` is 0 at its start, so the hold ends at the first symbol start after firmware has loaded the new list and set ``LIST_READY``. ``STATUS.HOLD`` shows the hold. ``LIST_READY`` is 0 after reset, so firmware must load the tables before the first measurement.
+Segment types follow the parameters in use: a segment of a DQPSK layer is differential, every other segment coherent. When the parameters in use change the type of any segment, the list no longer matches the signal. The tracker then clears ``CONTROL.LIST_READY``, sets ``LIST_STALE``, and holds the block: MER accumulation stops and the time deinterleaver is kept in restart. It does so at the start of the symbol that takes the new parameters, so that symbol is itself under hold, and firmware therefore sets ``LIST_READY`` again only after ``LIST_STALE``. A symbol is also under hold when ``LIST_READY`` is 0 at its start, so the hold ends at the first symbol start after firmware has loaded the new list and set ``LIST_READY``. ``STATUS.HOLD`` shows the hold. ``LIST_READY`` is 0 after reset, so firmware must load the tables before the first measurement.
 
 Layers and groups
 ~~~~~~~~~~~~~~~~~
 
-Layer A holds segment numbers 0 to nA-1, layer B the next nB numbers and layer C the next nC, with the counts from the parameters in use. With partial reception, segment number 0 forms an interleave group of its own. The other segments form two groups: the differential segments and the coherent segments. The rank of a segment in its group is the number of segments of the group with a lower segment number, and n_g is the number of segments in the group.
+Layer A holds segment numbers 0 to nA-1, layer B the next nB numbers and layer C the next nC, with the counts from the parameters in use. With partial reception, segment number 0 forms an interleave group of its own. The other segments of the used layers form two groups: the differential segments and the coherent segments. A segment that belongs to no used layer is in no group, and its data cells are unmapped. The rank of a segment in its group is the number of segments of the group with a lower segment number, and n_g is the number of segments in the group.
 
 Deinterleaver address
 ~~~~~~~~~~~~~~~~~~~~~
 
-The data cells of a segment are counted in carrier order from 0, giving the data index r. A segment that yields more than Nd data cells in a symbol sets ``MAP_ERROR``, and its extra cells are left unmapped, so they enter neither the MER sums nor the deinterleaver. Data cell r of the segment with number n, which has rank g in a group of n_g segments, came from the transmitter as follows:
+The data cells of a segment are counted in carrier order from 0, giving the data index r. A segment that yields more than Nd data cells in a symbol sets ``MAP_ERROR``, and its extra cells are left unmapped, so they enter neither the MER sums nor the deinterleaver. ``MAP_ERROR`` is not defined for a symbol under hold. Data cell r of the segment with number n, which has rank g in a group of n_g segments, came from the transmitter as follows:
 
 1. a = T(r), the randomization table entry r.
 2. b = (a + n) mod Nd, which undoes the intra-segment rotation.
@@ -157,7 +157,7 @@ Information fields (first bit is the most significant): B22 to B25 countdown, B2
 Parameters in use
 ~~~~~~~~~~~~~~~~~
 
-With ``PARAM_FORCE`` set, the parameters in use are ``PARAM_FORCED``, and the tracker takes them at the next symbol start. The TMCC-derived parameters are kept up to date underneath. Otherwise the parameters in use follow TMCC: a good frame whose current information differs from the parameters in use, or a good frame with countdown 0 and valid next information (next layer A modulation other than 7), sets the new parameters from the next frame start (the next information in the second case). A change of the parameters in use sets ``PARAM_SWITCH`` and restarts the time deinterleaver. After reset the parameters in use are all unused, and the tracker then treats every segment as coherent and every data cell as unmapped.
+With ``PARAM_FORCE`` set, the parameters in use are ``PARAM_FORCED``. The TMCC-derived parameters are kept up to date underneath. Otherwise the parameters in use follow TMCC: a good frame whose current information differs from the parameters in use, or a good frame with countdown 0 and valid next information (next layer A modulation other than 7), sets the new parameters for the next frame (the next information in the second case). New parameters are decided when ``PARAM_FORCE`` or ``PARAM_FORCED`` is written, or at the end of frame symbol 203 for a switch from TMCC. ``PARAM_IN_USE``, ``PARAM_SWITCH`` and the DQPSK bits of ``STATUS`` change as soon as new parameters are decided, and the datapath takes the new parameters at the next symbol start. A change of the parameters in use sets ``PARAM_SWITCH`` and restarts the time deinterleaver. After reset the parameters in use are all unused, and the tracker then treats every segment as coherent and every data cell as unmapped.
 
 MER unit
 --------
@@ -176,7 +176,7 @@ Time deinterleaver
 
 Data carrier j of the selected segment is delayed by I (95 - m) symbols, with m = (5 j) mod 96 and I the interleave length of the selected segment's layer. Each class m has a region of 4 (95 - m) words at word address 2 m (191 - m), which holds the greatest depth in every mode (18,240 words of 18,432 in nine banks of 2048). The four cells of a word belong to one class: in mode 3 the four carriers j, j+96, j+192 and j+288 of one symbol, in mode 2 two carriers over two symbols, in mode 1 one carrier over four symbols. Each class pointer steps once per word's worth of symbols and wraps after I (95 - m) / (4 / carriers per class) words, and every access reads the old cell before writing the new one, which gives the exact delay. I = 0 bypasses the memory, and so does class 95, whose delay is 0 at every length. The class pointers form a ring in carrier order that turns once per cell, so the current cell's pointer is always at its head. A symbol that ends before data carrier Nd-1 makes the next symbol restart, since the ring would otherwise stay out of step.
 
-A symbol that arrives with restart is symbol 0 of a new sequence: every class pointer and the symbol count start again from 0. Output symbol t of a sequence sends ``dm_valid`` only when t is at least 95 I, once every delay line has refilled, and ``STATUS.TDI_FILLED`` is high while it does. A symbol under hold always carries restart, so the first symbol after a hold overwrites whatever the held symbols left in the memory.
+A symbol that arrives with restart is symbol 0 of a new sequence: every class pointer and the symbol count start again from 0. Output symbol t of a sequence sends ``dm_valid`` only when t is at least 95 I, once every delay line has refilled. ``STATUS.TDI_FILLED`` is set as the read-out of output symbol 95 I starts and, for I above 0, cleared as the read-out of a restarted symbol starts, so it keeps its value through symbols under hold. A symbol under hold always carries restart, so the first symbol after a hold overwrites whatever the held symbols left in the memory.
 
 The read takes five register stages from the bank address register to the west output register: the bank address register, the SRAM access, the read register at the bank's pins, a 16-bit lane register after the 4-to-1 lane select at the bank, and the output register after the nine-way bank select. ``dm_frame`` marks the output symbol that the frequency deinterleaver took from frame symbol 0.
 
