@@ -119,7 +119,7 @@ The cell's layer is that of segment rank i of the group. The deinterleaver addre
 Selected segment
 ~~~~~~~~~~~~~~~~
 
-``CONTROL.SEGMENT`` and ``CONTROL.LIST_READY`` are taken at a symbol start, in the first cycles of the slot after the symbol's first bin. A register write that completes within one slot of a symbol's first bin may therefore apply to that symbol or to the next. The tracker marks the first cell of each symbol with restart when the parameters in use or the selected segment differ from those of the previous symbol, when the symbol is under hold, or when the previous symbol was under hold. The restart flag travels with the symbol through the equalizer and the frequency deinterleaver to the time deinterleaver.
+``CONTROL.SEGMENT`` and ``CONTROL.LIST_READY`` are taken at a symbol start, in the first cycles of the slot after the symbol's first bin. A register write that completes within one slot of a symbol's first bin may therefore apply to that symbol or to the next. The tracker marks the first cell of each symbol with restart when the parameters in use or the selected segment differ from those of the previous symbol, when the symbol is the first after ``CONTROL.ENABLE`` is set or is under hold, or when the previous symbol was under hold. The restart flag travels with the symbol through the equalizer and the frequency deinterleaver to the time deinterleaver.
 
 Pilot unit
 ----------
