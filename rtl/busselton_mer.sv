@@ -132,6 +132,7 @@ module busselton_mer #(
 
   // parameters and frame
   logic [PARAM_WIDTH-1:0] use_param;
+  logic [PARAM_WIDTH-1:0] symbol_param;
   logic [12:0]            segment_differential;
   logic                   frame_locked;
   logic [7:0]             frame_symbol_next;
@@ -210,6 +211,7 @@ module busselton_mer #(
     .cell_i               (cell_i),
     .cell_q               (cell_q),
     .cell_tag             (cell_tag),
+    .symbol_param         (symbol_param),
     .segment_differential (segment_differential),
     .bin_count            (bin_count),
     .symbol_count         (symbol_count),
@@ -329,6 +331,9 @@ module busselton_mer #(
     .slot_start      (slot_start),
     .slot_phase      (slot_phase),
     .use_param       (use_param),
+    .symbol_param    (symbol_param),
+    .cell_valid      (cell_valid),
+    .cell_first      (cell_tag.first),
     .cfg_mer_window  (cfg_mer_window),
     .mer_start       (mer_start),
     .eq_valid        (eq_valid),

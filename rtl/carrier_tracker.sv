@@ -27,6 +27,7 @@ module carrier_tracker
   output logic [13:0]                 cell_i,
   output logic [13:0]                 cell_q,
   output cell_tag_t                   cell_tag,
+  output logic [PARAM_WIDTH-1:0]      symbol_param,
   output logic [12:0]                 segment_differential,
   output logic [31:0]                 bin_count,
   output logic [31:0]                 symbol_count,
@@ -233,7 +234,6 @@ module carrier_tracker
   // tmcc_ac updates them on the edge that takes the last carrier, which can be that boundary.
   logic                   symbol_load;
   logic                   symbol_clk;
-  logic [PARAM_WIDTH-1:0] symbol_param;
   logic [3:0]             symbol_segment;
   logic [7:0]             symbol_frame_symbol;
   logic                   symbol_frame_locked;

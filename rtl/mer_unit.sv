@@ -8,7 +8,10 @@ module mer_unit
   input  logic                        slot_start,
   input  logic [3:0]                  slot_phase,
   input  logic [PARAM_WIDTH-1:0]      use_param,
+  input  logic [PARAM_WIDTH-1:0]      symbol_param,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic                        cell_valid,
+  input  logic                        cell_first,
   input  logic [15:0]                 cfg_mer_window,
   input  logic                        mer_start,
   input  logic                        eq_valid,
@@ -29,19 +32,59 @@ module mer_unit
   output logic                        event_mer_done
 );
 
-  // layer modulations
+  // dqpsk layers for STATUS
 
-  logic [2:0] modulation_a;
-  logic [2:0] modulation_b;
-  logic [2:0] modulation_c;
+  assign layer_dqpsk[0] = use_param[2:0] == 3'd0 && use_param[9:6] != 4'hf;
+  assign layer_dqpsk[1] = use_param[12:10] == 3'd0 && use_param[19:16] != 4'hf;
+  assign layer_dqpsk[2] = use_param[22:20] == 3'd0 && use_param[29:26] != 4'hf;
 
-  assign modulation_a = use_param[2:0];
-  assign modulation_b = use_param[12:10];
-  assign modulation_c = use_param[22:20];
+  // slicing of layers A to C, 1 QPSK, 2 16QAM, 3 64QAM, 0 not accumulated
 
-  assign layer_dqpsk[0] = modulation_a == 3'd0 && use_param[9:6] != 4'hf;
-  assign layer_dqpsk[1] = modulation_b == 3'd0 && use_param[19:16] != 4'hf;
-  assign layer_dqpsk[2] = modulation_c == 3'd0 && use_param[29:26] != 4'hf;
+  function automatic logic [1:0] slicing(input logic [2:0] modulation);
+    return (modulation[2] || modulation == 3'd0) ? 2'd0 : modulation[1:0];
+  endfunction
+
+  // the parameters change at the tracker's symbol start while the last cells of the symbol
+  // before are still in the equalizer, so the slicing is taken with the first cell leaving the
+  // tracker and passed on when that cell arrives here
+  logic       next_slicing_clk;
+  logic [5:0] next_slicing;
+  logic       symbol_slicing_clk;
+  logic [5:0] symbol_slicing;
+  logic [5:0] cell_slicing;
+
+  clock_gate u_next_slicing_gate (
+    .clk         (clk),
+    .enable      (cell_valid && cell_first),
+    .test_enable (scan_en),
+    .gated_clk   (next_slicing_clk)
+  );
+
+  always_ff @(posedge next_slicing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_slicing <= '0;
+    end else begin
+      next_slicing <= {slicing(symbol_param[22:20]), slicing(symbol_param[12:10]),
+                       slicing(symbol_param[2:0])};
+    end
+  end
+
+  clock_gate u_symbol_slicing_gate (
+    .clk         (clk),
+    .enable      (eq_valid && eq_tag.first),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_slicing_clk)
+  );
+
+  always_ff @(posedge symbol_slicing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_slicing <= '0;
+    end else begin
+      symbol_slicing <= next_slicing;
+    end
+  end
+
+  assign cell_slicing = eq_tag.first ? next_slicing : symbol_slicing;
 
   // cell selection
 
@@ -49,22 +92,22 @@ module mer_unit
   logic       armed;
   logic       running;
   logic       symbol_taken;
-  logic [2:0] cell_modulation;
+  logic [1:0] cell_modulation;
   logic       window_open;
   logic       take;
 
   always_comb begin
     case (eq_tag.layer)
-      2'd0:    cell_modulation = modulation_a;
-      2'd1:    cell_modulation = modulation_b;
-      2'd2:    cell_modulation = modulation_c;
-      default: cell_modulation = 3'd7;
+      2'd0:    cell_modulation = cell_slicing[1:0];
+      2'd1:    cell_modulation = cell_slicing[3:2];
+      2'd2:    cell_modulation = cell_slicing[5:4];
+      default: cell_modulation = 2'd0;
     endcase
   end
 
   assign window_open = eq_tag.first ? (armed || running) && !eq_tag.hold : running && symbol_taken;
   assign take = eq_valid && !mer_start && window_open && eq_tag.kind == CLASS_DATA
-                && !cell_modulation[2] && cell_modulation[1:0] != 2'd0;
+                && cell_modulation != 2'd0;
 
   // capture
 
@@ -94,7 +137,7 @@ module mer_unit
       value_q    <= eq_q;
       carrier    <= eq_tag.carrier;
       layer      <= eq_tag.layer;
-      modulation <= cell_modulation[1:0];
+      modulation <= cell_modulation;
     end
   end
 
