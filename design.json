@@ -66,7 +66,8 @@
       "+test=mode3_differential",
       "+test=interleave",
       "+test=tmcc",
-      "+test=resets"
+      "+test=resets",
+      "+test=switch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,8 +36,13 @@ CFG = dict(
     layers2=66, hold_symbol=84, switch_symbol=85, switch_param=86, frame_offset=87,
     reset_symbol=88, fade=89, tx_switch=91, sparse_from=92, sparse_to=93, sparse_low=94,
     sparse_high=95, overrun_symbol=96, skip_symbol=97, coefficients=98, coefficients_written=118,
-    unlock_symbol=119, map_error_symbol=120, jumps=121,
+    unlock_symbol=119, map_error_symbol=120, jumps=121, sparse_gap=90, tx_again=128,
+    force=131, force_param=132, force2=133, force2_param=134, carrier2_count=135,
+    carrier3_count=136, window3_start=137, window3_length=138, layers3=140,
 )
+CFG_WORDS = 256
+# symbols from which the transmitters take turns again after the first switch
+TX_AGAIN_WORDS = 3
 # a jump skips carriers k to k + extra of one symbol, given as (symbol << 24) | (extra << 13) | k
 JUMP_WORDS = 7
 # symbols s with bit s mod 8 set are sent at 7/8 of the amplitude. a column then differs
@@ -88,14 +93,18 @@ def simulate(run):
         return [(k, kind) for k, kind in entries if k not in drop]
 
     channel = two_path(mode, *run["channel"]) if "channel" in run else None
+    snr_db = run.get("snr", SNR_DB)
 
     sign = np.zeros(nc, dtype=np.int64)
     transmitters = []
     for index, (first, params) in enumerate(epochs(run)):
         entries = entries_for(params)
         transmitters.append((first, entries, Transmitter(
-            mode, params, table, entries, run["period"], run["gain"], SNR_DB,
+            mode, params, table, entries, run["period"], run["gain"], snr_db,
             run["seed"] + 100 * index, offset, sign, channel, run.get("boost", ()))))
+    # the first two transmitters take turns again, each with its own data and list
+    for index, first in enumerate(run.get("tx_again", ())):
+        transmitters.append((first,) + transmitters[index % 2][1:])
     lists = [entries_for(params) for params in run["lists"]]
     if "drop" in run:
         lists[-1] = entries_for(run["lists"][-1], run["drop"])
@@ -136,12 +145,18 @@ def simulate(run):
         if "sparse" in run and run["sparse"][0] <= s < run["sparse"][1]:
             received = np.zeros(nc, dtype=bool)
             received[run["sparse"][2]:run["sparse"][3] + 1] = True
+            if len(run["sparse"]) > 4:
+                received[run["sparse"][4]:run["sparse"][5] + 1] = False
             received[nc - 1] = True
         for symbol, carrier, extra in run.get("jumps", ()):
             if symbol == s:
                 received = np.ones(nc, dtype=bool) if received is None else received
                 received[carrier:carrier + extra + 1] = False
-        control = dict(segment=segment, params=run.get("forced"), table=images[list_index][0],
+        forced = run.get("forced")
+        for symbol, params in run.get("force", ()):
+            if s >= symbol:
+                forced = params
+        control = dict(segment=segment, params=forced, table=images[list_index][0],
                        entries=dict((k, kind) for k, kind in lists[list_index]), list_ready=ready)
         records.append(receiver.run_symbol(s, bins, control, received))
         for name, symbol in receiver.events:
@@ -183,7 +198,7 @@ def write_run(run):
     nc, nd = figures["nc"], figures["nd"]
     folder = os.path.join(CASES, name)
     os.makedirs(folder)
-    cfg = [0] * 128
+    cfg = [0] * CFG_WORDS
     transmitter = result["transmitters"][0][2]
 
     cfg[CFG["mode"]] = mode
@@ -212,9 +227,17 @@ def write_run(run):
     cfg[CFG["frame_offset"]] = result["offset"]
     if len(result["transmitters"]) > 1:
         cfg[CFG["tx_switch"]] = result["transmitters"][1][0]
+    again = run.get("tx_again", ())
+    assert len(again) <= TX_AGAIN_WORDS
+    cfg[CFG["tx_again"]:CFG["tx_again"] + len(again)] = again
+    for index, (symbol, params) in enumerate(run.get("force", ())):
+        key = "force" if index == 0 else "force2"
+        cfg[CFG[key]], cfg[CFG[key + "_param"]] = symbol, params.word()
     if "sparse" in run:
         for name, value in zip(("sparse_from", "sparse_to", "sparse_low", "sparse_high"), run["sparse"]):
             cfg[CFG[name]] = value
+        if len(run["sparse"]) > 4:
+            cfg[CFG["sparse_gap"]] = run["sparse"][4] | (run["sparse"][5] << 16)
     cfg[CFG["reset_symbol"]] = run.get("reset_symbol", 0)
     cfg[CFG["overrun_symbol"]] = run.get("overrun_symbol", 0)
     cfg[CFG["skip_symbol"]] = run.get("skip_symbol", 0)
@@ -228,22 +251,24 @@ def write_run(run):
 
     # mer windows
     carrier_words = []
-    for slot, key in ((0, "window"), (1, "window2")):
+    # carrier.hex holds the bounds of the first window, then those of the later windows
+    # that list carriers of their own
+    for slot, key in enumerate(("window", "window2", "window3")):
         if key not in run:
             continue
         start, length = run[key]
-        cfg[CFG["window_start" if slot == 0 else "window2_start"]] = start
-        cfg[CFG["window_length" if slot == 0 else "window2_length"]] = length
+        cfg[CFG[key + "_start"]] = start
+        cfg[CFG[key + "_length"]] = length
         summed = window(records, start, length)
-        base = CFG["layers" if slot == 0 else "layers2"]
+        base = CFG["layers" + key[6:]]
         cfg[base:base + 18] = layer_words(summed, run.get("layer_check", (1, 1, 1)))
-        if slot == 0:
-            carriers = run.get("carriers", range(nc))
+        if slot == 0 or "carriers" + key[6:] in run:
+            carriers = run.get("carriers" + key[6:], range(nc))
             for k in carriers:
                 low = max(int(np.floor(summed["low"][k])) - 2 * length, 0)
                 high = int(np.ceil(summed["high"][k])) + 2 * length
                 carrier_words += [k, low, high]
-            cfg[CFG["carrier_count"]] = len(carriers)
+            cfg[CFG["carrier" + key[6:] + "_count"]] = len(carriers)
 
     # dm output
     dm_words = []
@@ -425,6 +450,21 @@ def runs():
                sparse=(0, 34) + region, reset_symbol=23, window=(6, 2),
                jumps=[(8, 648, 2), (9, 648, 5)],
                carriers=list(range(*region)), dm=(5, 29), unchecked=[(17, 28)])
+
+    # layer B changes constellation at a frame start from TMCC, then twice from forced
+    # parameters, and no segment changes type. the symbols end with carriers 1320 to Nc-1,
+    # whose last cells are still in the equalizer at each switch. carriers 54 to 72 bring
+    # TMCC carrier 70, and the jump leaves 74 slots to pass the 34 list entries up to 1319.
+    before = layers((QPSK, 0, 1), (QAM16, 0, 12), partial=True)
+    after = layers((QPSK, 0, 1), (QAM64, 0, 12), partial=True)
+    sent = list(range(54, 73)) + list(range(1320, 1405))
+    yield dict(name="switch", mode=1, symbols=432, period=8, gain=gain, seed=7,
+               tx=[(0, before), (409, after)], tx_again=[419, 429], forced=None,
+               force=[(419, before), (429, after)], lists=[before], segment=0,
+               sparse=(0, 432, 54, 1403, 73, 1319), snr={modulation: 34.0 for modulation in SNR_DB},
+               ac_position=0, frames=[(before, Params.unused(), 15), (after, Params.unused(), 15)],
+               switch=409, window=(407, 4), window2=(418, 2), window3=(428, 2), carriers=sent,
+               carriers2=sent, carriers3=sent, class_symbol=300)
 
 
 def main():
