@@ -6,7 +6,7 @@ The block's function is checked by one self-checking testbench, ``tb_busselton_m
 Model and test data
 -------------------
 
-``model/busselton_mer_model.py`` holds a transmitter and a receiver. The transmitter maps random QPSK, 16QAM, 64QAM or DQPSK cells per layer, delays data carrier j of each segment by I m(j) symbols, interleaves across the segments of each group, rotates and randomizes as the exact inverse of the deinterleaver address in the specification, and adds scattered and continual pilots from the PRBS, TMCC and AC carriers as DBPSK, a complex channel gain and Gaussian noise on the data cells. The channel is flat except in the edges and mode3_differential runs, which have a second path of 0.35 at a delay of 40 samples, so that neighbouring pilot columns differ by about 5% and each interpolation tap has its own effect on the cells. In those two runs the symbols whose number modulo 8 is 1, 3, 4 or 6 are also sent at 7/8 of the amplitude (each part multiplied by 7 and shifted right by 3), so that every column differs from its value one symbol and four symbols before, and an estimate taken before or after its time shows in the cells. The receiver follows the specification: classification and counts, pilot columns with smoothing, nearest-valid interpolation over INTERP_TAPS = 10 taps with the reset or the written coefficients and with each column as it stands when the cell takes its window (specification, Interpolator and equalizer), equalization, TMCC demodulation from 4-bit previous cells, majority vote, frame sync, parity and information fields, parameters in use with switching and hold, MER per layer and per carrier, and the frequency and time deinterleavers with restart.
+``model/busselton_mer_model.py`` holds a transmitter and a receiver. The transmitter maps random QPSK, 16QAM, 64QAM or DQPSK cells per layer, delays data carrier j of each segment by I m(j) symbols, interleaves across the segments of each group, rotates and randomizes as the exact inverse of the deinterleaver address in the specification, and adds scattered and continual pilots from the PRBS, TMCC and AC carriers as DBPSK, a complex channel gain and Gaussian noise on the data cells. The channel is flat except in the edges and mode3_differential runs, which have a second path of 0.35 at a delay of 40 samples, so that neighbouring pilot columns differ by about 5% and each interpolation tap has its own effect on the cells. In those two runs the symbols whose number modulo 8 is 1, 3, 4 or 6 are also sent at 7/8 of the amplitude (each part multiplied by 7 and shifted right by 3), so that every column differs from its value one symbol and four symbols before, and an estimate taken before or after its time shows in the cells. The receiver follows the specification: classification and counts, pilot columns with smoothing, nearest-valid interpolation over INTERP_TAPS = 10 taps with the reset or the written coefficients and with each column as it stands when the cell takes its window (specification, Interpolator and equalizer), equalization, TMCC demodulation from 4-bit previous cells, majority vote, frame sync, parity and information fields, parameters in use with switching and hold, MER per layer and per carrier with every cell sliced to the constellation of its own symbol's parameters, and the frequency and time deinterleavers with restart.
 
 ``python3 model/generate_cases.py`` rewrites ``tests/cases/`` from fixed seeds, one folder per run, in about 3 s. ``python3 model/self_test.py`` checks the model itself: the address map is a permutation of every group, deinterleaving returns the transmitted cells, the total delay is 95 I, and TMCC frames pass the parity check and fail it with any bit flipped.
 
@@ -16,9 +16,9 @@ Model and test data
    * - File
      - Contents
    * - cfg.hex
-     - Mode, schedule (symbols of segment changes, window starts, list reload, skipped carriers, faded symbols), register settings and expected register values
+     - Mode, schedule (symbols of segment changes, window starts, list reload, skipped carriers, faded symbols, transmitter changes, forced parameter writes), register settings and expected register values
    * - carriers.hex, carriers1.hex
-     - Class, coherent flag and PRBS bit of every carrier, before and after a change of the transmitted parameters
+     - Class, coherent flag and PRBS bit of every carrier for the first and the second transmitted parameters
    * - data.hex, data1.hex
      - Data cells of each carrier for one period of symbols (noise included), and the AC bits
    * - pilot.hex
@@ -30,7 +30,7 @@ Model and test data
    * - dm.hex
      - Expected dm_ cells, dm_mod and dm_frame of each checked output symbol, with (-128, -128) for a cell that its symbol did not write
    * - carrier.hex
-     - Bounds of the per-carrier error sums of the first window
+     - Bounds of the per-carrier error sums of the first window, followed by those of the later windows in the switch run
 
 The data cells repeat with the period of the run (a multiple of 4, because the scattered pilots move with s mod 4). The interleave run uses 68 symbols, so a delay error of any amount below 68 symbols shows. The testbench builds every bin from these tables, so the folder stays at 2 MB.
 
@@ -49,6 +49,8 @@ A sparse symbol lasts 110 slots (1,210 cycles), which changes the timing of the 
 * ``CONTROL.SEGMENT`` and ``LIST_READY`` are taken in the slot after a symbol's first bin, and a write within one slot of that bin may apply to either symbol. Writes meant for a symbol are therefore made 20 bins after the first bin of the symbol before it, never on the first bin.
 * The MER unit's clear (about 2,100 cycles) is longer than a sparse symbol, and the window opens at the first symbol start that the MER unit sees after the clear, about 20 slots after that symbol's first bin. ``START`` for a window beginning at symbol s is written at the first bin of symbol s-2. The clear then ends about 700 cycles after the start of s-1 and about 500 cycles before the start of s.
 * The 96 output cells of a sparse symbol need more slots than a symbol has, so the output of symbol s, sent during s+1, runs on into s+2. ``rst_n`` cuts whatever is being sent, so the resets run asserts it only after the last checked output symbol has sent all its cells.
+
+The switch run needs the last carriers below Nc-1 and a TMCC carrier, so its sparse symbols hold carriers 54 to 72 and 1320 to Nc-1, 104 bins. The symbol starts at carrier 54 with two list entries below it and TMCC carrier 70 16 bins later. The jump from 72 to 1320 leaves 74 slots before AC1 carrier 1394 for the tracker to pass the 34 entries in between. ``START`` goes in at the first bin of symbol s-2 as in the other sparse runs, and the clear then ends about 950 cycles after the start of s-1 and about 200 cycles before the start of s, well before that symbol's first cell reaches the MER unit. The 104 slots still hold the 96 output cells.
 
 Runs
 ----
@@ -87,6 +89,10 @@ Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns
      - Mode 1, 34 sparse symbols, partial-reception segment 0 in QPSK. Symbols 8 and 9 start at carriers 651 and 654. After rst_n the firmware loads a list without the AC1 entry at carrier 727.
      - s_axi_aresetn alone for 100 cycles while a window runs: AXI outputs and irq low, datapath and window go on, CONTROL kept, first read after release served. 11 s_axi_aresetn pulses 0 to 10 cycles after a per-carrier sum read was accepted, each followed by a read of ID in the first cycle after release and a second sum read. rst_n alone with a write in progress (SLVERR, table word not written) and with a read in progress (SLVERR, data 0), no address or data accepted during rst_n, first read after release served, registers at reset values, dm_mod back at its value after the first reset 1 ns after rst_n falls, before any clk edge. Firmware restart in mid-symbol. MAP_ERROR clear with the full list and set once segment 0 yields 97 data cells. dm_ cells after the restart with the shifted data index.
      - R5, S3. Each reset alone in mid-traffic, first access after each reset. MAP_ERROR.
+   * - switch
+     - Mode 1, 432 sparse symbols of carriers 54 to 72 and 1320 to Nc-1, parameters from TMCC, partial reception with layer A QPSK on segment 0 and layer B 16QAM on the other 12 segments, I = 0, cells at 34 dB. Frame 0 announces these parameters as current, frame 1 the same with layer B in 64QAM, which is sent from frame symbol 0 of frame 2 (symbol 409). No segment changes its type. ``PARAM_FORCED`` with layer B in 16QAM and then ``PARAM_FORCE`` written in symbol 418, and ``PARAM_FORCED`` with layer B in 64QAM written in symbol 428, each sent from the next symbol.
+     - Layer B's MER and the per-carrier sums of all 104 carriers sent, in windows over frame symbols 202 to 1 (symbols 407 to 410), over symbols 418 and 419 and over symbols 428 and 429. Each window holds the last cells of the old symbol, which are still in the equalizer when the parameters in use change, so every cell must be sliced to its own symbol's constellation. PARAM_IN_USE, PARAM_SWITCH and LIST_STALE after each change, STATUS.HOLD and LIST_READY after the TMCC one. CLASS_COUNT and AC_BITS (``AC_SEGMENT`` 0, whose AC1 carriers are not sent) of a symbol with the jump from 72 to 1320.
+     - MER at a change of the parameters in use, from TMCC at a frame start and from forced parameters written inside a symbol.
 
 Every run compares ``STATUS.SP_LOCKED`` with the model at its last register check. Every run judges dm_valid only after rst_n has been low for two clk edges, so that a netlist that starts from random state is not judged before its reset has acted.
 
@@ -120,7 +126,7 @@ Decisions on the specification
 
 The testbench takes these readings where the specification leaves a choice.
 
-* Firmware sets ``LIST_READY`` only after the first symbol has started, so symbol 0 is always under hold. The runs therefore pass whether forced parameters are taken at the register write or at the next symbol start.
+* Firmware sets ``LIST_READY`` only after the first symbol has started, so symbol 0 is always under hold. The runs other than switch therefore pass whether forced parameters are taken at the register write or at the next symbol start. The switch run writes ``PARAM_FORCED`` inside a symbol and reads ``PARAM_IN_USE`` only in the next one, but its windows require the cells of the symbol of the write to be sliced with the parameters taken at that symbol's start.
 * The symbol at which a TMCC switch changes a segment's type is itself under hold, and STATUS.HOLD is read in it.
 * "Current information differs from the parameters in use" compares the fields of the PARAM_IN_USE layout only, not the coding rate.
 * A window covers the first ``MER_WINDOW`` symbols that are not under hold and that start at the MER unit after the clear has ended. In full symbols ``START`` is written early in the symbol before the window, and in sparse symbols at the first bin two symbols before it (see Sparse symbols).
@@ -190,4 +196,5 @@ Not covered
 Scan is checked by the chain-flush simulation and unknown values after reset by the four-state simulation, outside this testbench. The testbench has these weaknesses:
 
 * An ``IRQ_STATUS`` write in the cycle in which hardware sets the same bit, saturation of the per-carrier sums, and ``TMCC_SHIFT`` values other than 8 and 10 are not exercised.
-* The scattered pilots of symbol 0 are not checked. In every run symbol 0 is both the first symbol after enable and under hold, and every result of the six runs stays the same whether the model takes its scattered pilots or not. In an experiment outside the runs (mode 2, eight full symbols, two differential and eleven coherent segments, a two-path channel, dm_ cells of symbols 2 to 7) the design did not take them at the transmitted positions: a model that takes them put 14 of 1,152 cells outside 1 LSB, while a model that takes none matched every cell. The design did take the continual pilots of symbol 0, since mode3_differential puts 176 of 1,152 cells outside 1 LSB against a model without them. The specification does not say how the first symbol after enable is classified, before the phase search has seen a symbol, nor whether a symbol under hold updates the pilot columns, and no run separates the two conditions.
+* Only layer B changes its constellation inside a window. The switch run sends no cell of layer A, and the tmcc run's window after its switch of layer C starts at the switch and judges layer A only, so a change of layer A's or layer C's constellation with old cells still in the equalizer is not checked. A clear of ``PARAM_FORCE`` inside a symbol, which returns the block to the TMCC parameters, is not exercised.
+* The scattered pilots of symbol 0 are not checked. In every run symbol 0 is both the first symbol after enable and under hold, and every result of the seven runs stays the same whether the model takes its scattered pilots or not. In an experiment outside the runs (mode 2, eight full symbols, two differential and eleven coherent segments, a two-path channel, dm_ cells of symbols 2 to 7) the design did not take them at the transmitted positions: a model that takes them put 14 of 1,152 cells outside 1 LSB, while a model that takes none matched every cell. The design did take the continual pilots of symbol 0, since mode3_differential puts 176 of 1,152 cells outside 1 LSB against a model without them. The specification does not say how the first symbol after enable is classified, before the phase search has seen a symbol, nor whether a symbol under hold updates the pilot columns, and no run separates the two conditions.
