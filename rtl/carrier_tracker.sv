@@ -536,7 +536,6 @@ module carrier_tracker
     .slot_phase  (slot_phase),
     .cell_active (cell_active),
     .cell_first  (cell_first),
-    .cell_fresh  (cell_fresh),
     .candidate   (multiple_of_three(cell_carrier) && cell_segment != NO_SEGMENT && !cell_differential),
     .carrier_low (cell_carrier[1:0]),
     .cell_i      (cell_i),

@@ -5,7 +5,6 @@ module carrier_tracker_search (
   input  logic [3:0]  slot_phase,
   input  logic        cell_active,
   input  logic        cell_first,
-  input  logic        cell_fresh,
   input  logic        candidate,
   input  logic [1:0]  carrier_low,
   input  logic [13:0] cell_i,
@@ -84,6 +83,7 @@ module carrier_tracker_search (
   logic        contrary;
   logic        streak;
   logic        evaluate;
+  logic        symbol_seen;
 
   always_comb begin
     left     = prefer_1 ? phase_sum[1] : phase_sum[0];
@@ -91,7 +91,16 @@ module carrier_tracker_search (
     measured = (right > left) ? {1'b1, prefer_3} : {1'b0, prefer_1};
     agree    = measured == sp_phase;
     contrary = sp_locked ? !agree : agree;
-    evaluate = cell_active && cell_first && !cell_fresh;
+    evaluate = cell_active && cell_first && symbol_seen;
+  end
+
+  // only the first symbol after reset has no sums to evaluate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_seen <= 1'b0;
+    end else if (cell_active && cell_first && slot_phase == 4'd1) begin
+      symbol_seen <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
