@@ -259,7 +259,7 @@ module carrier_tracker
       symbol_frame_symbol <= frame_symbol_next;
       symbol_frame_locked <= frame_locked;
       symbol_restart      <= use_param != symbol_param || cfg_segment != symbol_segment
-                          || !cfg_list_ready || hold;
+                          || !cfg_list_ready || hold || cell_fresh;
     end
   end
 
