@@ -508,6 +508,7 @@ module time_deinterleaver
   );
 
   // output: nine-way bank select or the bypassed cell
+  logic        output_send;
   logic        output_clk;
   logic [15:0] bank_cell;
 
@@ -518,17 +519,20 @@ module time_deinterleaver
     end
   end
 
+  // only cells that are sent load the output, so dm_mod and dm_frame keep still through the fill
+  assign output_send = stage_valid[7] & filled;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_valid <= 1'b0;
     end else begin
-      dm_valid <= stage_valid[7] & filled;
+      dm_valid <= output_send;
     end
   end
 
   clock_gate u_gate_output (
     .clk         (clk),
-    .enable      (stage_valid[7]),
+    .enable      (output_send),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
