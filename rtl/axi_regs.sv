@@ -101,6 +101,7 @@ module axi_regs
   axi_slave u_slave (
     .s_axi_aclk        (s_axi_aclk),
     .s_axi_rst_n       (s_axi_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),

@@ -1,6 +1,7 @@
 module axi_slave (
   input  logic        s_axi_aclk,
   input  logic        s_axi_rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -41,13 +42,21 @@ module axi_slave (
     end
   end
 
+  // The clk domain's reset clears the slave's view of it and the readys at once, because the
+  // synchronizer would see core_alive fall only two edges later. The view leaves reset while
+  // core_alive is still low, so it rises through the synchronizer. In scan mode both resets
+  // are their raw pins.
+  logic view_rst_n;
+
+  assign view_rst_n = s_axi_rst_n & core_rst_n;
+
   // flags from the clk domain
   logic core_ready;
   logic done_seen;
 
   bit_sync u_sync_core (
     .clk      (s_axi_aclk),
-    .rst_n    (s_axi_rst_n),
+    .rst_n    (view_rst_n),
     .data_in  (core_alive),
     .data_out (core_ready)
   );
@@ -101,18 +110,23 @@ module axi_slave (
   assign answered = request && done_seen;
   assign failed = request && !done_seen && !core_ready;
 
-  always_ff @(posedge s_axi_aclk or negedge s_axi_rst_n) begin
-    if (!s_axi_rst_n) begin
+  always_ff @(posedge s_axi_aclk or negedge view_rst_n) begin
+    if (!view_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_arready <= 1'b0;
+    end else begin
+      s_axi_awready <= take_write;
+      s_axi_arready <= take_read;
+    end
+  end
+
+  always_ff @(posedge s_axi_aclk or negedge s_axi_rst_n) begin
+    if (!s_axi_rst_n) begin
       request       <= 1'b0;
       s_axi_bvalid  <= 1'b0;
       s_axi_rvalid  <= 1'b0;
       slave_error   <= 1'b0;
     end else begin
-      s_axi_awready <= take_write;
-      s_axi_arready <= take_read;
-
       if (s_axi_awready || s_axi_arready) begin
         request <= 1'b1;
       end else if (answered || failed) begin
