@@ -397,8 +397,8 @@ def slice_cells(z, modulation):
 
 class Receiver:
     """The block as the specification describes it, one symbol at a time. The scattered
-    pilot phase is taken from the bench's symbol count, which is right once the search
-    or the frame has locked."""
+    pilot phase of the first symbol after reset, which no search has seen, is taken from
+    the bench's symbol count."""
 
     def __init__(self, mode, smooth_shift=0, tmcc_shift=8, ac_position=0, offset=0, coefficients=None):
         self.mode = mode
@@ -440,6 +440,7 @@ class Receiver:
         self.tdi_history = {}
         self.sequence = 0
         self.segment_history = []
+        self.search_next = None
 
     def valid_columns(self, coherent, differential_carrier0):
         nc = self.figures["nc"]
@@ -509,16 +510,28 @@ class Receiver:
         record["params"] = params
         segment = control["segment"]
         restart = (params != self.last_params or segment != self.last_segment
-                   or hold or self.previous_hold)
+                   or hold or self.previous_hold or control.get("fresh", False))
         self.last_params, self.last_segment, self.previous_hold = params, segment, hold
         record["restart"] = restart
 
         differential = params.differential()
         table, entries = control["table"], control["entries"]
-        phase = self.frame_symbol if self.locked else s + self.offset
+        search = self.search_next if self.search_next is not None else s + self.offset
+        phase = self.frame_symbol if self.locked else search
+        record["sp_phase"] = search % 4
+        record["phase"] = phase % 4
         kinds, coherent = classify(self.mode, entries, differential, phase % 4)
         if received is not None:
             kinds[~received] = ABSENT
+
+        # phase search over the bins taken, for the next symbol. argmax keeps the lowest on a tie.
+        k = np.arange(nc)
+        summed = coherent & (k % 3 == 0) & (kinds != ABSENT)
+        magnitude_i, magnitude_q = np.abs(bins.real), np.abs(bins.imag)
+        amplitude = np.maximum(magnitude_i, magnitude_q) + np.minimum(magnitude_i, magnitude_q) / 2
+        sums = [np.sum(amplitude[summed & ((k % 12) // 3 == p)]) for p in range(4)]
+        self.search_next = (int(np.argmax(sums)) + 1) % 4
+        record["searched"] = bool(np.any(summed))
         record["counts"] = [int(np.sum(kinds == kind)) for kind in (DATA, SP, CP, TMCC, AC1, AC2)]
         record["map_error"] = any(np.sum(kinds[position * ns:(position + 1) * ns] == DATA) > nd
                                   for position in range(13))

@@ -86,7 +86,7 @@ def test_time_deinterleaver_delay():
     table = randomization_table(mode)
     entries = special_carriers(mode, [])
     snr = {QPSK: 90.0, QAM16: 90.0, QAM64: 90.0, DQPSK: 90.0}
-    transmitter = Transmitter(mode, params, table, entries, 68, 1.0, snr, 10)
+    transmitter = Transmitter(mode, params, table, entries, 68, np.exp(0.5j), snr, 10)
     receiver = Receiver(mode)
     image = table_image(mode, entries, table)[0]
     received = np.zeros(MODES[mode]["nc"], dtype=bool)
@@ -98,12 +98,36 @@ def test_time_deinterleaver_delay():
         control = dict(segment=0, params=params, table=image, entries=dict(entries),
                        list_ready=s > 0)
         record = receiver.run_symbol(s, transmitter.symbol(s, 0, 0), control, received)
+        assert record["phase"] == s % 4, s
         if record["dm"] is not None and first is None:
             first = s
     assert first == 1 + 95 * 4
     expected = 64 * transmitter.source[0][(s - 95 * 4) % 68]
     assert np.max(np.abs(record["dm"]["cells"] - expected)) <= 1.5
     assert len({delay_class(j) for j in range(96)}) == 96
+
+
+def test_first_symbol_after_enable():
+    mode = 1
+    params = Params([(QPSK, 0, 13)])
+    table = randomization_table(mode)
+    entries = special_carriers(mode, [])
+    snr = {QPSK: 90.0, QAM16: 90.0, QAM64: 90.0, DQPSK: 90.0}
+    image = table_image(mode, entries, table)[0]
+    for dropped in (0, 3):
+        transmitter = Transmitter(mode, params, table, entries, 8, np.exp(0.5j), snr, 12)
+        receiver = Receiver(mode)
+        for s in range(8 + dropped):
+            bins = transmitter.symbol(s, 0, 0)
+            if 4 <= s < 4 + dropped:
+                continue
+            control = dict(segment=0, params=params, table=image, entries=dict(entries),
+                           list_ready=s == 1, fresh=s == 4 + dropped)
+            record = receiver.run_symbol(s, bins, control)
+            if s == 4 + dropped:
+                assert record["restart"] and record["sp_phase"] == 0, (dropped, record["sp_phase"])
+            elif s > 0:
+                assert record["restart"] == (s < 2) and record["sp_phase"] == s % 4
 
 
 def main():
