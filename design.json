@@ -66,6 +66,7 @@
       "+test=mode3_differential",
       "+test=interleave",
       "+test=tmcc",
+      "+test=enable",
       "+test=resets"
     ]
   },

@@ -76,19 +76,23 @@ Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns
      - CLASS_COUNT with the 626-entry list (4,992 data, 14 CP, 260 TMCC, 104 AC1, 247 AC2). AC_BITS of position 12, which use the highest of the 364 previous-cell places. Every dm_ cell of symbols 1 to 3. Frame sync through a tie (counted as 0) and a minority, FRAME_LOCKED, FRAME_SYMBOL, LOCK_CHANGE. STATUS.SP_LOCKED low, because no coherent carrier is sent.
      - R3. Mode 3. TMCC majority. The time at which a cell takes its window, with and without a jump, at the top of a differential segment and below carrier Nc-1.
    * - interleave
-     - Mode 1, 427 sparse symbols, partial-reception segment 0 in 16QAM at interleave code 1 (I = 4), forced parameters. TMCC frame 0 good, frame 1 with B8 and B25 inverted, no frame after it.
-     - dm_valid low for every output symbol before 95 I symbols of the sequence that the segment change at symbol 9 restarts. dm_ cells of output symbols 389 to 393. No dm_valid after a change to another segment at symbol 394. MER of a window at symbol 380. PARITY_COUNT 1 good and 1 bad, TMCC_INFO and TMCC_STATE of frame 0, PARITY_ERROR, LOCK_CHANGE and SP_LOCKED. FRAME_LOCKED kept through frame 1, whose sync word is broken, and cleared with LOCK_CHANGE at symbol 16 of frame 2 (symbol 425).
-     - R1 (I below the greatest). S4 at I > 0. Parity of good and corrupted frames. Loss of frame lock.
+     - Mode 1, 790 sparse symbols, partial-reception segment 0 in 16QAM at interleave code 1 (I = 4), forced parameters. ENABLE is cleared between symbols 393 and 394, with the delay lines full, and set again before symbol 398. The front end sends symbols 394 to 397 meanwhile, and the block drops them, so its frame count falls four symbols behind the transmitter's and keeps s mod 4. TMCC frame 0 good, frame 1 with B8 and B25 inverted, no frame after it.
+     - dm_valid low for every output symbol before 95 I symbols of the sequence that the segment change at symbol 9 restarts. dm_ cells of output symbols 389 to 393. After the enable, no dm_valid for output symbols 398 to 777 and dm_ cells of 778 to 782, so symbol 398 restarts the time deinterleaver. STATUS.TDI_FILLED high in symbols 393 and 781 and low in symbols 400 and 776. STATUS.SP_PHASE of symbol 398 one more than that of symbol 393. No dm_valid after a change to another segment at symbol 783. MER of a window at symbol 380. PARITY_COUNT 1 good and 1 bad, TMCC_INFO and TMCC_STATE of frame 0 (read in symbol 414), PARITY_ERROR, LOCK_CHANGE and SP_LOCKED. FRAME_LOCKED kept through frame 1, whose sync word is broken, and cleared with LOCK_CHANGE at symbol 16 of frame 2 (symbol 429).
+     - R1 (I below the greatest). S4 at I > 0. Restart and refill after enable with the delay lines full. Parity of good and corrupted frames. Loss of frame lock.
    * - tmcc
      - Mode 1, 412 sparse symbols, parameters from TMCC. Frame 0 announces unused current parameters with countdown 0 and next parameters in which segment 1 is DQPSK. Frame 1 announces layer C in 16QAM in place of 64QAM.
      - Switch at the start of frame 1 by the countdown: PARAM_IN_USE, PARAM_SWITCH, LIST_STALE, LIST_READY cleared, STATUS.HOLD for two symbols, no dm_valid for the held symbols. List reloaded in a gap between symbols, then dm_ cells of every output symbol to the end (I = 0). A window started before the hold counts only the symbols after it. Switch at frame 2 because the current information differs, dm_frame on frame symbol 0. Smoothing shift 2.
      - S5. Parameters following TMCC. Restart with I = 0.
+   * - enable
+     - Mode 1, 8 full symbols, one QPSK layer of 13 segments, forced parameters, frame not locked. ENABLE is cleared between symbols 3 and 4 and set again 200 cycles later, while the front end waits.
+     - STATUS.SP_PHASE in symbols 3 and 4. dm_ cells of segment 0 in symbols 4 to 7. CLASS_COUNT and AC_BITS of symbol 4.
+     - Phase search at the first symbol after enable, so that the scattered pilots of that symbol are taken at the transmitted carriers.
    * - resets
      - Mode 1, 34 sparse symbols, partial-reception segment 0 in QPSK. Symbols 8 and 9 start at carriers 651 and 654. After rst_n the firmware loads a list without the AC1 entry at carrier 727.
-     - s_axi_aresetn alone for 100 cycles while a window runs: AXI outputs and irq low, datapath and window go on, CONTROL kept, first read after release served. 11 s_axi_aresetn pulses 0 to 10 cycles after a per-carrier sum read was accepted, each followed by a read of ID in the first cycle after release and a second sum read. rst_n alone with a write in progress (SLVERR, table word not written) and with a read in progress (SLVERR, data 0), no address or data accepted during rst_n, first read after release served, registers at reset values, dm_mod back at its value after the first reset 1 ns after rst_n falls, before any clk edge. Firmware restart in mid-symbol. MAP_ERROR clear with the full list and set once segment 0 yields 97 data cells. dm_ cells after the restart with the shifted data index.
-     - R5, S3. Each reset alone in mid-traffic, first access after each reset. MAP_ERROR.
+     - s_axi_aresetn alone for 100 cycles while a window runs: AXI outputs and irq low, datapath and window go on, CONTROL kept, first read after release served. 11 s_axi_aresetn pulses 0 to 10 cycles after a per-carrier sum read was accepted, each followed by a read of ID in the first cycle after release and a second sum read. rst_n alone with a write in progress (SLVERR, table word not written) and with a read in progress (SLVERR, data 0), no address or data accepted during rst_n, first read after release served, registers at reset values, dm_mod back at its value after the first reset 1 ns after rst_n falls, before any clk edge. rst_n asserted between two s_axi_aclk edges for 6 clk cycles while a read of STATUS waits, 0 to 3 cycles after the read is presented to an idle slave and 0 to 23 cycles after a read of ID was taken: no s_axi_arready, s_axi_awready or s_axi_wready from the first s_axi_aclk edge after rst_n falls to the second clk edge after it rises, and the read then answered with OKAY. A delay at which the slave takes the read before rst_n falls (6 of the 24 after a read of ID) is served without the reset. Firmware restart in mid-symbol. MAP_ERROR clear with the full list and set once segment 0 yields 97 data cells. dm_ cells after the restart with the shifted data index.
+     - R5, S3. Each reset alone in mid-traffic, first access after each reset. Readys in the first s_axi_aclk edges of a clk reset. MAP_ERROR.
 
-Every run compares ``STATUS.SP_LOCKED`` with the model at its last register check. Every run judges dm_valid only after rst_n has been low for two clk edges, so that a netlist that starts from random state is not judged before its reset has acted.
+Every run compares ``STATUS.SP_LOCKED`` with the model at its last register check. In every run dm_mod may change only on a cell with dm_valid and dm_first, or while rst_n is asserted, which is checked at every clk cycle. Every run judges dm_valid only after rst_n has been low for two clk edges, so that a netlist that starts from random state is not judged before its reset has acted.
 
 Tolerances
 ----------
@@ -190,4 +194,7 @@ Not covered
 Scan is checked by the chain-flush simulation and unknown values after reset by the four-state simulation, outside this testbench. The testbench has these weaknesses:
 
 * An ``IRQ_STATUS`` write in the cycle in which hardware sets the same bit, saturation of the per-carrier sums, and ``TMCC_SHIFT`` values other than 8 and 10 are not exercised.
-* The scattered pilots of symbol 0 are not checked. In every run symbol 0 is both the first symbol after enable and under hold, and every result of the six runs stays the same whether the model takes its scattered pilots or not. In an experiment outside the runs (mode 2, eight full symbols, two differential and eleven coherent segments, a two-path channel, dm_ cells of symbols 2 to 7) the design did not take them at the transmitted positions: a model that takes them put 14 of 1,152 cells outside 1 LSB, while a model that takes none matched every cell. The design did take the continual pilots of symbol 0, since mode3_differential puts 176 of 1,152 cells outside 1 LSB against a model without them. The specification does not say how the first symbol after enable is classified, before the phase search has seen a symbol, nor whether a symbol under hold updates the pilot columns, and no run separates the two conditions.
+* The scattered pilots of the first symbol after reset are not checked. In every run that symbol is under hold, and every result of the runs stays the same whether the model takes its scattered pilots or not. The model takes them at the transmitted phase. In an experiment outside the runs (mode 2, eight full symbols, two differential and eleven coherent segments, a two-path channel, dm_ cells of symbols 2 to 7) the design did not take them at the transmitted positions: a model that takes them put 14 of 1,152 cells outside 1 LSB, while a model that takes none matched every cell. The design did take the continual pilots of symbol 0, since mode3_differential puts 176 of 1,152 cells outside 1 LSB against a model without them. The specification does not say how the first symbol after reset is classified, before the phase search has seen a symbol, nor whether a symbol under hold updates the pilot columns, and no run separates the two conditions.
+* Symbols dropped while ``ENABLE`` is clear occur only in the interleave run, where the frame is locked and four dropped symbols keep s mod 4. A gap while the frame is not locked, after which the search's phase (one more than that of the last symbol received) differs from the transmitted one, is not exercised. ``STATUS.SP_PHASE`` is read only where the search and the frame count agree.
+* ``STATUS.TDI_FILLED`` is read in four symbols of the interleave run, each where the two output symbols that may be running agree, so the symbol at which it changes is not checked.
+* The readys in a clk reset are checked with a read waiting only. No write is waiting, so an ``s_axi_awready`` or ``s_axi_wready`` that the slave raises only for a valid write address or data would not be seen.

@@ -36,8 +36,12 @@ CFG = dict(
     layers2=66, hold_symbol=84, switch_symbol=85, switch_param=86, frame_offset=87,
     reset_symbol=88, fade=89, tx_switch=91, sparse_from=92, sparse_to=93, sparse_low=94,
     sparse_high=95, overrun_symbol=96, skip_symbol=97, coefficients=98, coefficients_written=118,
-    unlock_symbol=119, map_error_symbol=120, jumps=121,
+    unlock_symbol=119, map_error_symbol=120, jumps=121, gap=128, gap_dropped=129, reads=130,
+    absent3_from=148, absent3_to=149, dm2_first=150, dm2_count=151,
 )
+CFG_WORDS = 160
+# STATUS reads at the early bin of a symbol, as (symbol, mask, value)
+READ_WORDS = 6
 # a jump skips carriers k to k + extra of one symbol, given as (symbol << 24) | (extra << 13) | k
 JUMP_WORDS = 7
 # symbols s with bit s mod 8 set are sent at 7/8 of the amplitude. a column then differs
@@ -141,9 +145,19 @@ def simulate(run):
             if symbol == s:
                 received = np.ones(nc, dtype=bool) if received is None else received
                 received[carrier:carrier + extra + 1] = False
+        # symbols sent while ENABLE is clear never reach the block
+        first, dropped = run.get("gap", (0, 0))
+        if first <= s < first + dropped:
+            records.append(dict(records[-1], symbol=s, hold=True, dm=None, dropped=True))
+            continue
         control = dict(segment=segment, params=run.get("forced"), table=images[list_index][0],
-                       entries=dict((k, kind) for k, kind in lists[list_index]), list_ready=ready)
-        records.append(receiver.run_symbol(s, bins, control, received))
+                       entries=dict((k, kind) for k, kind in lists[list_index]), list_ready=ready,
+                       fresh=first > 0 and s == first + dropped)
+        record = receiver.run_symbol(s, bins, control, received)
+        # the stimulus places its pilots by the bench's count, so every symbol must agree
+        if record["searched"]:
+            assert record["phase"] == (s + offset) % 4, (run["name"], s, record["phase"])
+        records.append(record)
         for name, symbol in receiver.events:
             assert name != "sync_elsewhere", (run["name"], symbol)
     return dict(transmitters=transmitters, images=images, tmcc=tmcc_words, records=records,
@@ -183,7 +197,7 @@ def write_run(run):
     nc, nd = figures["nc"], figures["nd"]
     folder = os.path.join(CASES, name)
     os.makedirs(folder)
-    cfg = [0] * 128
+    cfg = [0] * CFG_WORDS
     transmitter = result["transmitters"][0][2]
 
     cfg[CFG["mode"]] = mode
@@ -247,10 +261,12 @@ def write_run(run):
 
     # dm output
     dm_words = []
-    if "dm" in run:
-        first, count = run["dm"]
-        cfg[CFG["dm_first"]], cfg[CFG["dm_count"]] = first, count
-        unchecked = [s for low, high in run.get("unchecked", []) for s in range(low, high)]
+    unchecked = [s for low, high in run.get("unchecked", []) for s in range(low, high)]
+    for key in ("dm", "dm2"):
+        if key not in run:
+            continue
+        first, count = run[key]
+        cfg[CFG[key + "_first"]], cfg[CFG[key + "_count"]] = first, count
         for s in range(first, first + count):
             dm = records[s]["dm"]
             if s in unchecked:
@@ -266,12 +282,29 @@ def write_run(run):
     if "boost" in run:
         values = [word >> shift & 0xFF for word in dm_words for shift in (0, 8)]
         assert 0x7F in values and 0x81 in values, "no checked dm_ cell saturates"
-    for index, key in enumerate(("absent", "absent2")):
+    for key in ("absent", "absent2", "absent3"):
         if key in run:
             low, high = run[key]
-            cfg[CFG["absent_from"] + 2 * index], cfg[CFG["absent_to"] + 2 * index] = low, high
+            cfg[CFG[key + "_from"]], cfg[CFG[key + "_to"]] = low, high
             for s in range(low, min(high, len(records))):
                 assert records[s]["dm"] is None, (run["name"], s)
+
+    # enable gap and STATUS reads. TDI_FILLED is read where the outputs of both symbols
+    # before the read agree, since either may be running.
+    if "gap" in run:
+        cfg[CFG["gap"]], cfg[CFG["gap_dropped"]] = run["gap"]
+    assert len(run.get("reads", ())) <= READ_WORDS
+    for index, (s, fields) in enumerate(run.get("reads", ())):
+        mask = value = 0
+        if "phase" in fields:
+            mask |= 0x30000
+            value |= records[s]["sp_phase"] << 16
+        if "filled" in fields:
+            sent = {records[s - 1]["dm"] is not None, records[s - 2]["dm"] is not None}
+            assert len(sent) == 1, (run["name"], s)
+            mask |= 0x4
+            value |= int(sent.pop()) << 2
+        cfg[CFG["reads"] + 3 * index:CFG["reads"] + 3 * index + 3] = [s, mask, value]
 
     # registers
     if "class_symbol" in run:
@@ -400,13 +433,18 @@ def runs():
                jumps=[(1, 1281, 2), (1, 5608, 4), (3, 1281, 2), (3, 5608, 4), (3, 4190, 0)])
 
     interleaved = layers((QAM16, 1, 1), partial=True)
-    yield dict(name="interleave", mode=1, symbols=427, period=68, gain=gain, seed=4,
-               tx=interleaved, forced=interleaved, lists=[interleaved], sparse=(0, 427) + region,
-               segment=1, changes={9: 0, 394: 1},
+    # ENABLE is cleared after symbol 393 with the delay lines full, and the block drops the
+    # four symbols sent meanwhile. symbol 398 restarts the time deinterleaver, so the lines
+    # fill again up to 778. the frame count falls four symbols behind, which keeps s mod 4.
+    yield dict(name="interleave", mode=1, symbols=790, period=68, gain=gain, seed=4,
+               tx=interleaved, forced=interleaved, lists=[interleaved], sparse=(0, 790) + region,
+               segment=1, changes={9: 0, 783: 1},
                frames=[(interleaved, interleaved, 15), (interleaved, interleaved, 15, (8, 25))],
                window=(380, 4), carriers=list(range(*region)),
-               dm=(389, 5), absent=(0, 389), absent2=(394, 427), tmcc_symbol=410,
-               irq=(0x06, 0x5E), unlock_symbol=426)
+               dm=(389, 5), dm2=(778, 5), absent=(0, 389), absent2=(394, 778), absent3=(783, 790),
+               gap=(394, 4), reads=[(393, ("phase", "filled")), (398, ("phase",)), (400, ("filled",)),
+                                    (776, ("filled",)), (781, ("filled",))],
+               tmcc_symbol=414, irq=(0x06, 0x5E), unlock_symbol=430)
 
     switched = layers((QPSK, 0, 1), (DQPSK, 0, 1), (QAM64, 0, 11), partial=True)
     second = layers((QPSK, 0, 1), (DQPSK, 0, 1), (QAM16, 0, 11), partial=True)
@@ -417,6 +455,13 @@ def runs():
                window=(205, 3), window2=(409, 2), layer_check=(1, 0, 0),
                carriers=list(range(*region)), dm=(205, 207), tmcc_symbol=411,
                irq=(0x08, 0x5E))
+
+    # the frame is not locked, so the first symbol after enable takes its phase from the
+    # search over the symbol before the gap
+    coherent = layers((QPSK, 0, 13))
+    yield dict(name="enable", mode=1, symbols=8, period=8, gain=gain, seed=7,
+               tx=coherent, forced=coherent, lists=[coherent], segment=0, frames=[],
+               gap=(4, 0), reads=[(3, ("phase",)), (4, ("phase",))], dm=(4, 4), class_symbol=5)
 
     resets = layers((QPSK, 0, 1), partial=True)
     yield dict(name="resets", mode=1, symbols=34, period=8, gain=gain, seed=6,
