@@ -67,7 +67,8 @@
       "+test=interleave",
       "+test=tmcc",
       "+test=resets",
-      "+test=switch"
+      "+test=switch",
+      "+test=enable"
     ]
   },
   "spec": "doc/specification.rst",
