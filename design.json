@@ -66,7 +66,9 @@
       "+test=mode3_differential",
       "+test=interleave",
       "+test=tmcc",
-      "+test=resets"
+      "+test=resets",
+      "+test=spacing",
+      "+test=switch_hold"
     ]
   },
   "spec": "doc/specification.rst",

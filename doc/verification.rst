@@ -87,6 +87,14 @@ Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns
      - Mode 1, 34 sparse symbols, partial-reception segment 0 in QPSK. Symbols 8 and 9 start at carriers 651 and 654. After rst_n the firmware loads a list without the AC1 entry at carrier 727.
      - s_axi_aresetn alone for 100 cycles while a window runs: AXI outputs and irq low, datapath and window go on, CONTROL kept, first read after release served. 11 s_axi_aresetn pulses 0 to 10 cycles after a per-carrier sum read was accepted, each followed by a read of ID in the first cycle after release and a second sum read. rst_n alone with a write in progress (SLVERR, table word not written) and with a read in progress (SLVERR, data 0), no address or data accepted during rst_n, first read after release served, registers at reset values, dm_mod back at its value after the first reset 1 ns after rst_n falls, before any clk edge. Firmware restart in mid-symbol. MAP_ERROR clear with the full list and set once segment 0 yields 97 data cells. dm_ cells after the restart with the shifted data index.
      - R5, S3. Each reset alone in mid-traffic, first access after each reset. MAP_ERROR.
+   * - spacing
+     - Mode 1, 7 full symbols, forced parameters with layer A DQPSK on segments 0 to 5 and layer B QPSK on segments 6 to 12. Both coefficient phases weight tap 9 alone (256), so carriers 3c + 1 and 3c + 2 take column c + 5, and every tap of carrier 108p + 92 in a differential segment takes the next segment's carrier-0 column, whose pilot is the 16th bin after it. The symbols are sent at 8/8, 7/8 and 6/8 of the amplitude in turn. The first and last 16 bins of every symbol are 44 cycles apart, as is the gap from carrier Nc-1 to the next carrier 0, and the other bins 11 to 30 cycles apart, drawn by a fixed-seed generator in the testbench.
+     - All 1,405 per-carrier sums and MER of layer B for a window of symbol 5, whose carriers 1 and 2 arrive while symbol 4 leaves the equalizer and take the scattered pilot at carrier 15. dm_ cells of segment 4 in symbols 5 and 6, which hold the cells of carriers 416 and 740.
+     - The equalizer's hold with bins more than 11 cycles apart, across the end of a symbol and for a pilot that is exactly the 16th bin after the cell.
+   * - switch_hold
+     - Mode 1, 10 full symbols, flat real channel with pilots of 4,667 LSB, the spacing run's forced parameters. In a gap before symbol 5, ``PARAM_FORCED`` changes to one QPSK layer of 13 segments and the transmitter changes with it. Symbols 5 to 7 arrive under hold with the old list, and the new list is loaded in the gap before symbol 8. Coefficient phase 0 keeps the reset pair and phase 1 weights tap 4 alone by 511, so carriers 3c + 2 have estimates of 9,316 LSB.
+     - PARAM_IN_USE, PARAM_SWITCH, LIST_STALE, LIST_READY cleared and STATUS.HOLD in symbol 6, no dm_valid for the held symbols, HOLD clear in symbol 8. For a window of symbol 8, started under hold: MER of the layer, the per-carrier sums at carriers k - 2, k and k + 1 for the carrier-0 column k of each segment that was differential, whose next scattered pilot comes in symbol 10, and those of every other carrier 3c + 2. dm_ cells of segment 1 in symbols 8 and 9.
+     - Pilot-column history under hold with a stale list, after a change of segment types. Estimates beyond 16 bits.
 
 Every run compares ``STATUS.SP_LOCKED`` with the model at its last register check. Every run judges dm_valid only after rst_n has been low for two clk edges, so that a netlist that starts from random state is not judged before its reset has acted.
 
@@ -190,4 +198,7 @@ Not covered
 Scan is checked by the chain-flush simulation and unknown values after reset by the four-state simulation, outside this testbench. The testbench has these weaknesses:
 
 * An ``IRQ_STATUS`` write in the cycle in which hardware sets the same bit, saturation of the per-carrier sums, and ``TMCC_SHIFT`` values other than 8 and 10 are not exercised.
-* The scattered pilots of symbol 0 are not checked. In every run symbol 0 is both the first symbol after enable and under hold, and every result of the six runs stays the same whether the model takes its scattered pilots or not. In an experiment outside the runs (mode 2, eight full symbols, two differential and eleven coherent segments, a two-path channel, dm_ cells of symbols 2 to 7) the design did not take them at the transmitted positions: a model that takes them put 14 of 1,152 cells outside 1 LSB, while a model that takes none matched every cell. The design did take the continual pilots of symbol 0, since mode3_differential puts 176 of 1,152 cells outside 1 LSB against a model without them. The specification does not say how the first symbol after enable is classified, before the phase search has seen a symbol, nor whether a symbol under hold updates the pilot columns, and no run separates the two conditions.
+* The scattered pilots of symbol 0 are not checked. In every run symbol 0 is both the first symbol after enable and under hold, and every result of the eight runs stays the same whether the model takes its scattered pilots or not. In an experiment outside the runs (mode 2, eight full symbols, two differential and eleven coherent segments, a two-path channel, dm_ cells of symbols 2 to 7) the design did not take them at the transmitted positions: a model that takes them put 14 of 1,152 cells outside 1 LSB, while a model that takes none matched every cell. The design did take the continual pilots of symbol 0, since mode3_differential puts 176 of 1,152 cells outside 1 LSB against a model without them. The specification does not say how the first symbol after enable is classified, before the phase search has seen a symbol, nor whether a symbol under hold updates the pilot columns, and no run separates the two conditions.
+* ``PARAM_FORCED`` is written only in gaps between symbols, never inside a symbol.
+* In the spacing run, two of the differential carriers whose pilot is the 16th bin after them (416 and 740) reach the judged dm_ cells. The others (524, 632 and 848, and 956 in symbols of scattered-pilot phase 0) go to segments that are not selected, and DQPSK cells enter no MER sum. A gap of exactly 11 cycles before the 16th bin would hide a miss for that cell. The case of carrier Nc-1 as the 16th bin is not run with bins more than 11 cycles apart.
+* Estimates beyond 16 bits are checked at one size (9,316 LSB, real) and one coefficient phase.

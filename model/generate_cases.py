@@ -36,8 +36,10 @@ CFG = dict(
     layers2=66, hold_symbol=84, switch_symbol=85, switch_param=86, frame_offset=87,
     reset_symbol=88, fade=89, tx_switch=91, sparse_from=92, sparse_to=93, sparse_low=94,
     sparse_high=95, overrun_symbol=96, skip_symbol=97, coefficients=98, coefficients_written=118,
-    unlock_symbol=119, map_error_symbol=120, jumps=121,
+    unlock_symbol=119, map_error_symbol=120, jumps=121, spacing=128, scales=129, forced2=130,
+    force_symbol=131, carrier_split=132,
 )
+CFG_WORDS = 256
 # a jump skips carriers k to k + extra of one symbol, given as (symbol << 24) | (extra << 13) | k
 JUMP_WORDS = 7
 # symbols s with bit s mod 8 set are sent at 7/8 of the amplitude. a column then differs
@@ -129,6 +131,9 @@ def simulate(run):
         bins = transmitter.symbol(s, tmcc_words[s] & 1, tmcc_words[s] >> 4)
         if run.get("fade", 0) >> (s % 8) & 1:
             bins = np.floor(bins.real * 7 / 8) + 1j * np.floor(bins.imag * 7 / 8)
+        scale = run.get("scales", [8] * 8)[s % 8]
+        if scale != 8:
+            bins = np.floor(bins.real * scale / 8) + 1j * np.floor(bins.imag * scale / 8)
         received = None
         if s == run.get("skip_symbol"):
             received = np.ones(nc, dtype=bool)
@@ -141,7 +146,10 @@ def simulate(run):
             if symbol == s:
                 received = np.ones(nc, dtype=bool) if received is None else received
                 received[carrier:carrier + extra + 1] = False
-        control = dict(segment=segment, params=run.get("forced"), table=images[list_index][0],
+        forced = run.get("forced")
+        if "forced_switch" in run and s >= run["forced_switch"][0]:
+            forced = run["forced_switch"][1]
+        control = dict(segment=segment, params=forced, table=images[list_index][0],
                        entries=dict((k, kind) for k, kind in lists[list_index]), list_ready=ready)
         records.append(receiver.run_symbol(s, bins, control, received))
         for name, symbol in receiver.events:
@@ -183,7 +191,7 @@ def write_run(run):
     nc, nd = figures["nc"], figures["nd"]
     folder = os.path.join(CASES, name)
     os.makedirs(folder)
-    cfg = [0] * 128
+    cfg = [0] * CFG_WORDS
     transmitter = result["transmitters"][0][2]
 
     cfg[CFG["mode"]] = mode
@@ -203,7 +211,16 @@ def write_run(run):
                                   | (run.get("ac_position", 12) << 16))
     cfg[CFG["list_length0"]] = result["images"][0][1]
     cfg[CFG["list_length1"]] = result["images"][-1][1]
-    cfg[CFG["watchdog"]] = int(run["symbols"] * nc * 11 * 1.25 + 200000)
+    edge_gap, edge_bins, random_gap = run.get("spacing", (11, 0, 11))
+    mean_gap = max(edge_gap, (11 + random_gap) / 2.0)
+    cfg[CFG["watchdog"]] = int(run["symbols"] * nc * mean_gap * 1.25 + 200000)
+    if "spacing" in run:
+        cfg[CFG["spacing"]] = edge_gap | (edge_bins << 8) | (random_gap << 16)
+    if "scales" in run:
+        cfg[CFG["scales"]] = sum(scale % 8 << (4 * index) for index, scale in enumerate(run["scales"]))
+    if "forced_switch" in run:
+        cfg[CFG["force_symbol"]] = run["forced_switch"][0]
+        cfg[CFG["forced2"]] = run["forced_switch"][1].word()
     changes = sorted(run.get("changes", {}).items())
     for index, (symbol, segment) in enumerate(changes[:2]):
         cfg[CFG["change_symbol"] + 2 * index] = symbol
@@ -239,11 +256,14 @@ def write_run(run):
         cfg[base:base + 18] = layer_words(summed, run.get("layer_check", (1, 1, 1)))
         if slot == 0:
             carriers = run.get("carriers", range(nc))
-            for k in carriers:
+            groups = carriers if carriers and isinstance(carriers[0], list) else [carriers]
+            for k in [k for group in groups for k in group]:
                 low = max(int(np.floor(summed["low"][k])) - 2 * length, 0)
                 high = int(np.ceil(summed["high"][k])) + 2 * length
                 carrier_words += [k, low, high]
-            cfg[CFG["carrier_count"]] = len(carriers)
+            cfg[CFG["carrier_count"]] = sum(len(group) for group in groups)
+            if len(groups) > 1:
+                cfg[CFG["carrier_split"]] = len(groups[0])
 
     # dm output
     dm_words = []
@@ -425,6 +445,32 @@ def runs():
                sparse=(0, 34) + region, reset_symbol=23, window=(6, 2),
                jumps=[(8, 648, 2), (9, 648, 5)],
                carriers=list(range(*region)), dm=(5, 29), unchecked=[(17, 28)])
+
+    # with tap 9 alone, the first cells of a symbol take the column five above their own,
+    # and carrier 108p + 92 of a differential segment the next segment's carrier-0 column,
+    # whose pilot is the 16th bin after it. segment 4 sends the cells of carriers 416 and 740.
+    mixed = layers((DQPSK, 0, 6), (QPSK, 0, 7))
+    late_tap = [[0] * 9 + [256], [0] * 9 + [256]]
+    yield dict(name="spacing", mode=1, symbols=7, period=8, gain=gain, seed=7, offset=0,
+               tx=mixed, forced=mixed, lists=[mixed], segment=4, frames=[],
+               coefficients=late_tap, scales=[8, 7, 6, 8, 7, 6, 8, 7], spacing=(44, 16, 30),
+               window=(5, 1), dm=(5, 2))
+
+    # pilots of 4,667 LSB and a weight of 511/256 on column c at carriers 3c + 2 give
+    # estimates of 9,316 LSB there. carriers 3c and 3c + 1 keep the reset pair.
+    # the carrier-0 columns of the segments that were differential next take a scattered
+    # pilot in symbol 10, so the window at symbol 8 shows what the hold left in them
+    strong = (4667 * 3 / 4) / 1024
+    strong_tap = [[0] * 4 + [171, 85] + [0] * 4, [0] * 4 + [511] + [0] * 5]
+    single = layers((QPSK, 0, 13))
+    former = [POSITION_OF_SEGMENT[n] * 108 for n in range(6)]
+    beside = sorted(k for k0 in former for k in (k0 - 2, k0, k0 + 1))
+    upper = [k for k in range(2, 1405, 3) if (k - 2) // 3 not in [k0 // 3 for k0 in former]]
+    yield dict(name="switch_hold", mode=1, symbols=10, period=8, gain=strong, seed=8, offset=2,
+               tx=[(0, mixed), (5, single)], forced=mixed, forced_switch=(5, single),
+               lists=[mixed, single], reload_symbol=8, hold_symbol=6, switch=5, segment=1,
+               frames=[], coefficients=strong_tap, window=(8, 1), carriers=[beside, upper],
+               dm=(5, 5))
 
 
 def main():
