@@ -233,6 +233,7 @@ module busselton_mer #(
     .scan_en          (gate_open),
     .slot_start       (slot_start),
     .slot_phase       (slot_phase),
+    .cfg_mode         (cfg_mode),
     .cfg_smooth_shift (cfg_smooth_shift),
     .cell_valid       (cell_valid),
     .cell_i           (cell_i),

@@ -6,6 +6,7 @@ module pilot_unit
   input  logic                        scan_en,
   input  logic                        slot_start,
   input  logic [3:0]                  slot_phase,
+  input  logic [1:0]                  cfg_mode,
   input  logic [3:0]                  cfg_smooth_shift,
   input  logic                        cell_valid,
   input  logic [13:0]                 cell_i,
@@ -93,8 +94,28 @@ module pilot_unit
   logic        column_odd;
   logic        column_clk;
 
+  // carrier 0 of the cell's segment
+  logic [3:0]  segment_position;
+  logic [12:0] segment_base;
+  logic        segment_start;
+
+  always_comb begin
+    segment_position = '0;
+    for (int position = 0; position < 13; position++) begin
+      if (segment_number(4'(position)) == input_tag.segment) begin
+        segment_position = 4'(position);
+      end
+    end
+  end
+
+  assign segment_base = (13'(segment_position) * 13'd108) << ((cfg_mode == 2'd3) ? 2 : (cfg_mode == 2'd2) ? 1 : 0);
+  assign segment_start = (input_tag.segment != NO_SEGMENT) && (input_tag.carrier == segment_base);
+
+  // a listed pilot counts only at carrier Nc-1 or at carrier 0 of a segment that is differential
+  // in the cell's own symbol, because a stale list can mark a data cell as a continual pilot
   assign column_division = divide_by_three(input_tag.carrier);
-  assign column_pilot = (input_tag.kind == CLASS_SP) || (input_tag.kind == CLASS_CP);
+  assign column_pilot = (input_tag.kind == CLASS_SP) ||
+                        (input_tag.kind == CLASS_CP && (input_tag.last || (input_tag.differential && segment_start)));
 
   clock_gate u_column_gate (
     .clk         (clk),
