@@ -24,8 +24,9 @@ module equalizer
   output cell_tag_t                   eq_tag
 );
 
-  // a cell leaves once the pilot unit has passed 3 (c + INTERP_TAPS/2), DELAY carriers later
-  localparam int DELAY = 3 * (INTERP_TAPS / 2);
+  // a cell leaves with the DELAY-th arrival after it, and the pilot unit writes that bin's
+  // update at the end of the same slot, before the cell's reads in the next one
+  localparam int DELAY = 3 * (INTERP_TAPS / 2) + 1;
   localparam int FLIGHT = 4;
 
   // registers of each step load at the end of the phase named

@@ -22,7 +22,7 @@ module pilot_unit
 );
 
   // history access, by the phase in which the macro inputs are registered
-  localparam logic [3:0] PHASE_WRITE = 4'd0;
+  localparam logic [3:0] PHASE_WRITE = 4'd10;
   localparam logic [3:0] PHASE_COLUMN = 4'd1;
   localparam logic [3:0] PHASE_READ = 4'd2;
   localparam logic [3:0] PHASE_SHARED_FIRST = 4'd3;
@@ -328,36 +328,11 @@ module pilot_unit
     end
   end
 
-  // forwarded cell
-  logic forward_clk;
-
-  clock_gate u_forward_gate (
-    .clk         (clk),
-    .enable      (slot_phase == PHASE_ARRIVAL && input_valid),
-    .test_enable (scan_en),
-    .gated_clk   (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pilot_i <= '0;
-      pilot_q <= '0;
-      pilot_tag <= '0;
-    end else begin
-      pilot_i <= input_i;
-      pilot_q <= input_q;
-      pilot_tag <= input_tag;
-    end
-  end
-
-  // the cell leaves in phase 0 of the next slot, after its update was read and
-  // smoothed; the write lands in that phase, a slot before any interpolator read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pilot_valid <= 1'b0;
-    end else begin
-      pilot_valid <= input_valid && slot_phase == PHASE_ARRIVAL;
-    end
-  end
+  // the cell goes on from the input register; its update is written in the last phase of
+  // this slot, after the interpolator's reads, so a read sees it only from the next slot on
+  assign pilot_valid = input_valid;
+  assign pilot_i = input_i;
+  assign pilot_q = input_q;
+  assign pilot_tag = input_tag;
 
 endmodule
