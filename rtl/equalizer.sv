@@ -127,7 +127,7 @@ module equalizer
   // arrivals and the flush after the last carrier or a cut-short symbol
   logic       arrival;
   logic       arrival_last;
-  logic       shift;
+  logic       flushing;
   logic [4:0] flush_count;
   logic       symbol_open;
   logic       symbol_parity;
@@ -135,7 +135,7 @@ module equalizer
 
   assign arrival = slot_start && pilot_valid;
   assign arrival_last = (pilot_tag.carrier == last_carrier);
-  assign shift = slot_start && (pilot_valid || flush_count != 5'd0);
+  assign flushing = (flush_count != 5'd0);
   assign arrival_parity = pilot_tag.first ? !symbol_parity : symbol_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,7 +148,7 @@ module equalizer
         flush_count <= 5'(DELAY);
       end else if (arrival && pilot_tag.first && symbol_open) begin
         flush_count <= 5'(DELAY - 1);
-      end else if (flush_count != 5'd0) begin
+      end else if (flushing) begin
         flush_count <= flush_count - 5'd1;
       end
       if (arrival) begin
@@ -192,10 +192,13 @@ module equalizer
     assign symbol_bank[bank] = fields;
   end
 
-  // delay line, one shift per arrival or flush slot
+  // delay line; every stage moves on an arrival, and in a flush slot only the stages from the
+  // previous symbol's cells up, since the cells of the open symbol wait for their own arrivals
   held_cell_t line [DELAY];
   held_cell_t arrival_cell;
-  logic       line_clk;
+  logic       waiting [DELAY];
+  logic       shift [DELAY];
+  logic       depart;
 
   assign arrival_cell.valid = arrival;
   assign arrival_cell.symbol = arrival_parity;
@@ -212,25 +215,42 @@ module equalizer
   assign arrival_cell.stored = pilot_tag.stored;
   assign arrival_cell.address = pilot_tag.address;
 
-  clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (shift),
-    .test_enable (scan_en),
-    .gated_clk   (line_clk)
-  );
+  for (genvar stage = 0; stage < DELAY; stage++) begin : g_line
+    held_cell_t entry;
+    held_cell_t held;
+    logic       stage_clk;
 
-  always_ff @(posedge line_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < DELAY; index++) begin
-        line[index] <= '0;
-      end
-    end else begin
-      line[0] <= arrival_cell;
-      for (int index = 1; index < DELAY; index++) begin
-        line[index] <= line[index - 1];
+    assign waiting[stage] = symbol_open && line[stage].valid && (line[stage].symbol == symbol_parity);
+    assign shift[stage] = slot_start && (pilot_valid || (flushing && !waiting[stage]));
+
+    if (stage == 0) begin : g_first
+      assign entry = arrival_cell;
+    end else begin : g_next
+      always_comb begin
+        entry = line[stage - 1];
+        entry.valid = line[stage - 1].valid && (pilot_valid || !waiting[stage - 1]);
       end
     end
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (shift[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= entry;
+      end
+    end
+
+    assign line[stage] = held;
   end
+
+  assign depart = shift[DELAY - 1] && line[DELAY - 1].valid;
 
   // cells in flight while their estimate and quotient are formed, one stage per slot
   held_cell_t flight [FLIGHT];
@@ -250,7 +270,7 @@ module equalizer
       end
     end else begin
       flight[0] <= line[DELAY - 1];
-      flight[0].valid <= shift && line[DELAY - 1].valid;
+      flight[0].valid <= depart;
       for (int index = 1; index < FLIGHT; index++) begin
         flight[index] <= flight[index - 1];
       end
@@ -262,7 +282,7 @@ module equalizer
     if (!rst_n) begin
       interp_request <= 1'b0;
     end else begin
-      interp_request <= shift && line[DELAY - 1].valid;
+      interp_request <= depart;
     end
   end
 
