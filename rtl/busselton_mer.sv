@@ -120,12 +120,15 @@ module busselton_mer #(
   logic [4:0] fdi_length;
   logic [2:0] fdi_mod;
 
-  // interpolation
-  logic        interp_request;
-  logic [12:0] interp_carrier;
-  logic        interp_valid;
-  logic [15:0] interp_estimate_i;
-  logic [15:0] interp_estimate_q;
+  // interpolation; the estimate holds the whole tap sum of 10-bit coefficients
+  localparam int ESTIMATE_WIDTH = 17 + $clog2(INTERP_TAPS + 1);
+
+  logic                      interp_request;
+  logic [12:0]               interp_carrier;
+  logic                      interp_valid;
+  logic [ESTIMATE_WIDTH-1:0] interp_estimate_i;
+  logic [ESTIMATE_WIDTH-1:0] interp_estimate_q;
+  logic [4:0]                interp_scale;
   logic        history_read;
   logic [9:0]  history_address;
   logic [63:0] history_data;
@@ -249,7 +252,8 @@ module busselton_mer #(
   );
 
   interpolator #(
-    .INTERP_TAPS (INTERP_TAPS)
+    .INTERP_TAPS    (INTERP_TAPS),
+    .ESTIMATE_WIDTH (ESTIMATE_WIDTH)
   ) u_interp (
     .clk                  (clk),
     .rst_n                (core_rst_n),
@@ -264,13 +268,15 @@ module busselton_mer #(
     .interp_valid         (interp_valid),
     .interp_estimate_i    (interp_estimate_i),
     .interp_estimate_q    (interp_estimate_q),
+    .interp_scale         (interp_scale),
     .history_read         (history_read),
     .history_address      (history_address),
     .history_data         (history_data)
   );
 
   equalizer #(
-    .INTERP_TAPS (INTERP_TAPS)
+    .INTERP_TAPS    (INTERP_TAPS),
+    .ESTIMATE_WIDTH (ESTIMATE_WIDTH)
   ) u_equalizer (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -287,6 +293,7 @@ module busselton_mer #(
     .interp_valid      (interp_valid),
     .interp_estimate_i (interp_estimate_i),
     .interp_estimate_q (interp_estimate_q),
+    .interp_scale      (interp_scale),
     .eq_valid          (eq_valid),
     .eq_i              (eq_i),
     .eq_q              (eq_q),

@@ -1,7 +1,8 @@
 module equalizer
   import busselton_mer_pkg::*;
 #(
-  parameter int INTERP_TAPS = 8
+  parameter int INTERP_TAPS = 8,
+  parameter int ESTIMATE_WIDTH = 21
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -16,8 +17,9 @@ module equalizer
   output logic                        interp_request,
   output logic [12:0]                 interp_carrier,
   input  logic                        interp_valid,
-  input  logic [15:0]                 interp_estimate_i,
-  input  logic [15:0]                 interp_estimate_q,
+  input  logic [ESTIMATE_WIDTH-1:0]   interp_estimate_i,
+  input  logic [ESTIMATE_WIDTH-1:0]   interp_estimate_q,
+  input  logic [4:0]                  interp_scale,
   output logic                        eq_valid,
   output logic [15:0]                 eq_i,
   output logic [15:0]                 eq_q,
@@ -91,20 +93,6 @@ module equalizer
 
   localparam logic [1535:0] SEED_TABLE = seed_table(1'b0);
   localparam logic [1535:0] TRIPLE_TABLE = seed_table(1'b1);
-
-  // redundant sign bits shared by two values, from the OR of their bits that differ from the sign
-  function automatic logic [3:0] sign_run_16(input logic [15:0] first, input logic [15:0] second);
-    logic [14:0] differs;
-    logic [3:0]  count;
-    differs = (first[14:0] ^ {15{first[15]}}) | (second[14:0] ^ {15{second[15]}});
-    count = 4'd15;
-    for (int bit_index = 0; bit_index < 15; bit_index++) begin
-      if (differs[bit_index]) begin
-        count = 4'(14 - bit_index);
-      end
-    end
-    return count;
-  endfunction
 
   function automatic logic [4:0] sign_run_31(input logic [30:0] first, input logic [30:0] second);
     logic [29:0] differs;
@@ -288,20 +276,21 @@ module equalizer
 
   assign interp_carrier = flight[0].carrier;
 
-  // estimate normalized so that one part reaches the top bit: h' = h 2^scale
-  logic [3:0]         scale_next;
-  logic signed [15:0] scaled_i_next;
-  logic signed [15:0] scaled_q_next;
-  logic signed [15:0] scaled_i;
-  logic signed [15:0] scaled_q;
-  logic [3:0]         scale;
-  logic               estimate_zero;
-  logic               estimate_clk;
+  // estimate normalized so that one part reaches the top bit: h' = h 2^(scale - ESTIMATE_WIDTH + 16)
+  logic [ESTIMATE_WIDTH-1:0] normalized_i;
+  logic [ESTIMATE_WIDTH-1:0] normalized_q;
+  logic signed [15:0]        scaled_i_next;
+  logic signed [15:0]        scaled_q_next;
+  logic signed [15:0]        scaled_i;
+  logic signed [15:0]        scaled_q;
+  logic [4:0]                scale;
+  logic                      estimate_zero;
+  logic                      estimate_clk;
 
-  assign scale_next = sign_run_16(interp_estimate_i, interp_estimate_q);
-
-  assign scaled_i_next = signed'(interp_estimate_i) <<< scale_next;
-  assign scaled_q_next = signed'(interp_estimate_q) <<< scale_next;
+  assign normalized_i = interp_estimate_i << interp_scale;
+  assign normalized_q = interp_estimate_q << interp_scale;
+  assign scaled_i_next = signed'(normalized_i[ESTIMATE_WIDTH-1 -: 16]);
+  assign scaled_q_next = signed'(normalized_q[ESTIMATE_WIDTH-1 -: 16]);
 
   clock_gate u_estimate_gate (
     .clk         (clk),
@@ -319,13 +308,13 @@ module equalizer
     end else begin
       scaled_i <= scaled_i_next;
       scaled_q <= scaled_q_next;
-      scale <= scale_next;
-      estimate_zero <= !interp_valid || (interp_estimate_i == 16'd0 && interp_estimate_q == 16'd0);
+      scale <= interp_scale;
+      estimate_zero <= !interp_valid || (interp_estimate_i == '0 && interp_estimate_q == '0);
     end
   end
 
   // |h'|^2 in [2^28, 2^31], rounded to m in [2^14, 2^15] with m 2^(14 + power_shift) near |h'|^2;
-  // the output shift collects 14 + power_shift - scale here and the cross shift later
+  // the output shift collects 14 + power_shift - (scale - ESTIMATE_WIDTH + 16) here and the cross shift later
   logic signed [32:0] power;
   logic [1:0]         power_shift_next;
   logic [15:0]        power_twice;
@@ -367,7 +356,7 @@ module equalizer
       shift_base <= '0;
     end else begin
       seed <= seed_next;
-      shift_base <= 7'sd14 + 7'(power_shift_next) - 7'(scale);
+      shift_base <= 7'(14 + ESTIMATE_WIDTH - 16) + 7'(power_shift_next) - 7'(scale);
     end
   end
 
@@ -603,7 +592,7 @@ module equalizer
     end
   end
 
-  // right shift to twice the output scale, from 0 to 47
+  // right shift to twice the output scale, from 0 to 31 + ESTIMATE_WIDTH
   logic signed [6:0] shift_count;
   logic              quotient_zero;
   logic              shift_clk;

@@ -1,7 +1,8 @@
 module interpolator
   import busselton_mer_pkg::*;
 #(
-  parameter int INTERP_TAPS = 8
+  parameter int INTERP_TAPS = 8,
+  parameter int ESTIMATE_WIDTH = 21
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -14,8 +15,9 @@ module interpolator
   input  logic                        interp_request,
   input  logic [12:0]                 interp_carrier,
   output logic                        interp_valid,
-  output logic [15:0]                 interp_estimate_i,
-  output logic [15:0]                 interp_estimate_q,
+  output logic [ESTIMATE_WIDTH-1:0]   interp_estimate_i,
+  output logic [ESTIMATE_WIDTH-1:0]   interp_estimate_q,
+  output logic [4:0]                  interp_scale,
   output logic                        history_read,
   output logic [9:0]                  history_address,
   input  logic [63:0]                 history_data
@@ -537,15 +539,28 @@ module interpolator
     end
   end
 
-  // scale by 1/256 and saturate
-  function automatic logic [15:0] saturate(input logic signed [SUM_WIDTH-9:0] scaled);
-    if (scaled > (SUM_WIDTH-8)'(32767)) begin
-      return 16'h7fff;
-    end else if (scaled < -(SUM_WIDTH-8)'(32768)) begin
-      return 16'h8000;
+  // redundant sign bits shared by both parts, so that the equalizer can normalize without a search
+  function automatic logic [4:0] sign_run(input logic [ESTIMATE_WIDTH-1:0] first,
+                                          input logic [ESTIMATE_WIDTH-1:0] second);
+    logic [ESTIMATE_WIDTH-2:0] differs;
+    logic [4:0]                count;
+    differs = (first[ESTIMATE_WIDTH-2:0] ^ {(ESTIMATE_WIDTH-1){first[ESTIMATE_WIDTH-1]}}) |
+              (second[ESTIMATE_WIDTH-2:0] ^ {(ESTIMATE_WIDTH-1){second[ESTIMATE_WIDTH-1]}});
+    count = 5'(ESTIMATE_WIDTH - 1);
+    for (int bit_index = 0; bit_index < ESTIMATE_WIDTH - 1; bit_index++) begin
+      if (differs[bit_index]) begin
+        count = 5'(ESTIMATE_WIDTH - 2 - bit_index);
+      end
     end
-    return scaled[15:0];
+    return count;
   endfunction
+
+  // scale by 1/256; the sum of every tap at full scale fits the estimate, so nothing saturates
+  logic [ESTIMATE_WIDTH-1:0] rounded_i;
+  logic [ESTIMATE_WIDTH-1:0] rounded_q;
+
+  assign rounded_i = sum_i[8 +: ESTIMATE_WIDTH];
+  assign rounded_q = sum_q[8 +: ESTIMATE_WIDTH];
 
   logic estimate_clk;
 
@@ -560,9 +575,11 @@ module interpolator
     if (!rst_n) begin
       interp_estimate_i <= '0;
       interp_estimate_q <= '0;
+      interp_scale <= '0;
     end else begin
-      interp_estimate_i <= saturate(sum_i[SUM_WIDTH-1:8]);
-      interp_estimate_q <= saturate(sum_q[SUM_WIDTH-1:8]);
+      interp_estimate_i <= rounded_i;
+      interp_estimate_q <= rounded_q;
+      interp_scale <= sign_run(rounded_i, rounded_q);
     end
   end
 
