@@ -68,7 +68,9 @@
       "+test=tmcc",
       "+test=resets",
       "+test=switch",
-      "+test=enable"
+      "+test=enable",
+      "+test=spacing",
+      "+test=switch_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,8 @@
 module equalizer
   import busselton_mer_pkg::*;
 #(
-  parameter int INTERP_TAPS = 8
+  parameter int INTERP_TAPS = 8,
+  parameter int ESTIMATE_WIDTH = 21
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -16,16 +17,18 @@ module equalizer
   output logic                        interp_request,
   output logic [12:0]                 interp_carrier,
   input  logic                        interp_valid,
-  input  logic [15:0]                 interp_estimate_i,
-  input  logic [15:0]                 interp_estimate_q,
+  input  logic [ESTIMATE_WIDTH-1:0]   interp_estimate_i,
+  input  logic [ESTIMATE_WIDTH-1:0]   interp_estimate_q,
+  input  logic [4:0]                  interp_scale,
   output logic                        eq_valid,
   output logic [15:0]                 eq_i,
   output logic [15:0]                 eq_q,
   output cell_tag_t                   eq_tag
 );
 
-  // a cell leaves once the pilot unit has passed 3 (c + INTERP_TAPS/2), DELAY carriers later
-  localparam int DELAY = 3 * (INTERP_TAPS / 2);
+  // a cell leaves with the DELAY-th arrival after it, and the pilot unit writes that bin's
+  // update at the end of the same slot, before the cell's reads in the next one
+  localparam int DELAY = 3 * (INTERP_TAPS / 2) + 1;
   localparam int FLIGHT = 4;
 
   // registers of each step load at the end of the phase named
@@ -91,20 +94,6 @@ module equalizer
   localparam logic [1535:0] SEED_TABLE = seed_table(1'b0);
   localparam logic [1535:0] TRIPLE_TABLE = seed_table(1'b1);
 
-  // redundant sign bits shared by two values, from the OR of their bits that differ from the sign
-  function automatic logic [3:0] sign_run_16(input logic [15:0] first, input logic [15:0] second);
-    logic [14:0] differs;
-    logic [3:0]  count;
-    differs = (first[14:0] ^ {15{first[15]}}) | (second[14:0] ^ {15{second[15]}});
-    count = 4'd15;
-    for (int bit_index = 0; bit_index < 15; bit_index++) begin
-      if (differs[bit_index]) begin
-        count = 4'(14 - bit_index);
-      end
-    end
-    return count;
-  endfunction
-
   function automatic logic [4:0] sign_run_31(input logic [30:0] first, input logic [30:0] second);
     logic [29:0] differs;
     logic [4:0]  count;
@@ -126,7 +115,7 @@ module equalizer
   // arrivals and the flush after the last carrier or a cut-short symbol
   logic       arrival;
   logic       arrival_last;
-  logic       shift;
+  logic       flushing;
   logic [4:0] flush_count;
   logic       symbol_open;
   logic       symbol_parity;
@@ -134,7 +123,7 @@ module equalizer
 
   assign arrival = slot_start && pilot_valid;
   assign arrival_last = (pilot_tag.carrier == last_carrier);
-  assign shift = slot_start && (pilot_valid || flush_count != 5'd0);
+  assign flushing = (flush_count != 5'd0);
   assign arrival_parity = pilot_tag.first ? !symbol_parity : symbol_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,7 +136,7 @@ module equalizer
         flush_count <= 5'(DELAY);
       end else if (arrival && pilot_tag.first && symbol_open) begin
         flush_count <= 5'(DELAY - 1);
-      end else if (flush_count != 5'd0) begin
+      end else if (flushing) begin
         flush_count <= flush_count - 5'd1;
       end
       if (arrival) begin
@@ -191,10 +180,13 @@ module equalizer
     assign symbol_bank[bank] = fields;
   end
 
-  // delay line, one shift per arrival or flush slot
+  // delay line; every stage moves on an arrival, and in a flush slot only the stages from the
+  // previous symbol's cells up, since the cells of the open symbol wait for their own arrivals
   held_cell_t line [DELAY];
   held_cell_t arrival_cell;
-  logic       line_clk;
+  logic       waiting [DELAY];
+  logic       shift [DELAY];
+  logic       depart;
 
   assign arrival_cell.valid = arrival;
   assign arrival_cell.symbol = arrival_parity;
@@ -211,25 +203,42 @@ module equalizer
   assign arrival_cell.stored = pilot_tag.stored;
   assign arrival_cell.address = pilot_tag.address;
 
-  clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (shift),
-    .test_enable (scan_en),
-    .gated_clk   (line_clk)
-  );
+  for (genvar stage = 0; stage < DELAY; stage++) begin : g_line
+    held_cell_t entry;
+    held_cell_t held;
+    logic       stage_clk;
 
-  always_ff @(posedge line_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < DELAY; index++) begin
-        line[index] <= '0;
-      end
-    end else begin
-      line[0] <= arrival_cell;
-      for (int index = 1; index < DELAY; index++) begin
-        line[index] <= line[index - 1];
+    assign waiting[stage] = symbol_open && line[stage].valid && (line[stage].symbol == symbol_parity);
+    assign shift[stage] = slot_start && (pilot_valid || (flushing && !waiting[stage]));
+
+    if (stage == 0) begin : g_first
+      assign entry = arrival_cell;
+    end else begin : g_next
+      always_comb begin
+        entry = line[stage - 1];
+        entry.valid = line[stage - 1].valid && (pilot_valid || !waiting[stage - 1]);
       end
     end
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (shift[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= entry;
+      end
+    end
+
+    assign line[stage] = held;
   end
+
+  assign depart = shift[DELAY - 1] && line[DELAY - 1].valid;
 
   // cells in flight while their estimate and quotient are formed, one stage per slot
   held_cell_t flight [FLIGHT];
@@ -249,7 +258,7 @@ module equalizer
       end
     end else begin
       flight[0] <= line[DELAY - 1];
-      flight[0].valid <= shift && line[DELAY - 1].valid;
+      flight[0].valid <= depart;
       for (int index = 1; index < FLIGHT; index++) begin
         flight[index] <= flight[index - 1];
       end
@@ -261,26 +270,27 @@ module equalizer
     if (!rst_n) begin
       interp_request <= 1'b0;
     end else begin
-      interp_request <= shift && line[DELAY - 1].valid;
+      interp_request <= depart;
     end
   end
 
   assign interp_carrier = flight[0].carrier;
 
-  // estimate normalized so that one part reaches the top bit: h' = h 2^scale
-  logic [3:0]         scale_next;
-  logic signed [15:0] scaled_i_next;
-  logic signed [15:0] scaled_q_next;
-  logic signed [15:0] scaled_i;
-  logic signed [15:0] scaled_q;
-  logic [3:0]         scale;
-  logic               estimate_zero;
-  logic               estimate_clk;
+  // estimate normalized so that one part reaches the top bit: h' = h 2^(scale - ESTIMATE_WIDTH + 16)
+  logic [ESTIMATE_WIDTH-1:0] normalized_i;
+  logic [ESTIMATE_WIDTH-1:0] normalized_q;
+  logic signed [15:0]        scaled_i_next;
+  logic signed [15:0]        scaled_q_next;
+  logic signed [15:0]        scaled_i;
+  logic signed [15:0]        scaled_q;
+  logic [4:0]                scale;
+  logic                      estimate_zero;
+  logic                      estimate_clk;
 
-  assign scale_next = sign_run_16(interp_estimate_i, interp_estimate_q);
-
-  assign scaled_i_next = signed'(interp_estimate_i) <<< scale_next;
-  assign scaled_q_next = signed'(interp_estimate_q) <<< scale_next;
+  assign normalized_i = interp_estimate_i << interp_scale;
+  assign normalized_q = interp_estimate_q << interp_scale;
+  assign scaled_i_next = signed'(normalized_i[ESTIMATE_WIDTH-1 -: 16]);
+  assign scaled_q_next = signed'(normalized_q[ESTIMATE_WIDTH-1 -: 16]);
 
   clock_gate u_estimate_gate (
     .clk         (clk),
@@ -298,13 +308,13 @@ module equalizer
     end else begin
       scaled_i <= scaled_i_next;
       scaled_q <= scaled_q_next;
-      scale <= scale_next;
-      estimate_zero <= !interp_valid || (interp_estimate_i == 16'd0 && interp_estimate_q == 16'd0);
+      scale <= interp_scale;
+      estimate_zero <= !interp_valid || (interp_estimate_i == '0 && interp_estimate_q == '0);
     end
   end
 
   // |h'|^2 in [2^28, 2^31], rounded to m in [2^14, 2^15] with m 2^(14 + power_shift) near |h'|^2;
-  // the output shift collects 14 + power_shift - scale here and the cross shift later
+  // the output shift collects 14 + power_shift - (scale - ESTIMATE_WIDTH + 16) here and the cross shift later
   logic signed [32:0] power;
   logic [1:0]         power_shift_next;
   logic [15:0]        power_twice;
@@ -346,7 +356,7 @@ module equalizer
       shift_base <= '0;
     end else begin
       seed <= seed_next;
-      shift_base <= 7'sd14 + 7'(power_shift_next) - 7'(scale);
+      shift_base <= 7'(14 + ESTIMATE_WIDTH - 16) + 7'(power_shift_next) - 7'(scale);
     end
   end
 
@@ -582,7 +592,7 @@ module equalizer
     end
   end
 
-  // right shift to twice the output scale, from 0 to 47
+  // right shift to twice the output scale, from 0 to 31 + ESTIMATE_WIDTH
   logic signed [6:0] shift_count;
   logic              quotient_zero;
   logic              shift_clk;

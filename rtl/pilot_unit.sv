@@ -6,6 +6,7 @@ module pilot_unit
   input  logic                        scan_en,
   input  logic                        slot_start,
   input  logic [3:0]                  slot_phase,
+  input  logic [1:0]                  cfg_mode,
   input  logic [3:0]                  cfg_smooth_shift,
   input  logic                        cell_valid,
   input  logic [13:0]                 cell_i,
@@ -21,7 +22,7 @@ module pilot_unit
 );
 
   // history access, by the phase in which the macro inputs are registered
-  localparam logic [3:0] PHASE_WRITE = 4'd0;
+  localparam logic [3:0] PHASE_WRITE = 4'd10;
   localparam logic [3:0] PHASE_COLUMN = 4'd1;
   localparam logic [3:0] PHASE_READ = 4'd2;
   localparam logic [3:0] PHASE_SHARED_FIRST = 4'd3;
@@ -93,8 +94,28 @@ module pilot_unit
   logic        column_odd;
   logic        column_clk;
 
+  // carrier 0 of the cell's segment
+  logic [3:0]  segment_position;
+  logic [12:0] segment_base;
+  logic        segment_start;
+
+  always_comb begin
+    segment_position = '0;
+    for (int position = 0; position < 13; position++) begin
+      if (segment_number(4'(position)) == input_tag.segment) begin
+        segment_position = 4'(position);
+      end
+    end
+  end
+
+  assign segment_base = (13'(segment_position) * 13'd108) << ((cfg_mode == 2'd3) ? 2 : (cfg_mode == 2'd2) ? 1 : 0);
+  assign segment_start = (input_tag.segment != NO_SEGMENT) && (input_tag.carrier == segment_base);
+
+  // a listed pilot counts only at carrier Nc-1 or at carrier 0 of a segment that is differential
+  // in the cell's own symbol, because a stale list can mark a data cell as a continual pilot
   assign column_division = divide_by_three(input_tag.carrier);
-  assign column_pilot = (input_tag.kind == CLASS_SP) || (input_tag.kind == CLASS_CP);
+  assign column_pilot = (input_tag.kind == CLASS_SP) ||
+                        (input_tag.kind == CLASS_CP && (input_tag.last || (input_tag.differential && segment_start)));
 
   clock_gate u_column_gate (
     .clk         (clk),
@@ -307,36 +328,11 @@ module pilot_unit
     end
   end
 
-  // forwarded cell
-  logic forward_clk;
-
-  clock_gate u_forward_gate (
-    .clk         (clk),
-    .enable      (slot_phase == PHASE_ARRIVAL && input_valid),
-    .test_enable (scan_en),
-    .gated_clk   (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pilot_i <= '0;
-      pilot_q <= '0;
-      pilot_tag <= '0;
-    end else begin
-      pilot_i <= input_i;
-      pilot_q <= input_q;
-      pilot_tag <= input_tag;
-    end
-  end
-
-  // the cell leaves in phase 0 of the next slot, after its update was read and
-  // smoothed; the write lands in that phase, a slot before any interpolator read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pilot_valid <= 1'b0;
-    end else begin
-      pilot_valid <= input_valid && slot_phase == PHASE_ARRIVAL;
-    end
-  end
+  // the cell goes on from the input register; its update is written in the last phase of
+  // this slot, after the interpolator's reads, so a read sees it only from the next slot on
+  assign pilot_valid = input_valid;
+  assign pilot_i = input_i;
+  assign pilot_q = input_q;
+  assign pilot_tag = input_tag;
 
 endmodule
