@@ -98,9 +98,9 @@ Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns
      - Layer B's MER and the per-carrier sums of all 104 carriers sent, in windows over frame symbols 202 to 1 (symbols 407 to 410), over symbols 418 and 419 and over symbols 428 and 429. Each window holds the last cells of the old symbol, which are still in the equalizer when the parameters in use change, so every cell must be sliced to its own symbol's constellation. PARAM_IN_USE, PARAM_SWITCH and LIST_STALE after each change, STATUS.HOLD and LIST_READY after the TMCC one. CLASS_COUNT and AC_BITS (``AC_SEGMENT`` 0, whose AC1 carriers are not sent) of a symbol with the jump from 72 to 1320.
      - MER at a change of the parameters in use, from TMCC at a frame start and from forced parameters written inside a symbol.
    * - spacing
-     - Mode 1, 7 full symbols, forced parameters with layer A DQPSK on segments 0 to 5 and layer B QPSK on segments 6 to 12. Both coefficient phases weight tap 9 alone (256), so carriers 3c + 1 and 3c + 2 take column c + 5, and every tap of carrier 108p + 92 in a differential segment takes the next segment's carrier-0 column, whose pilot is the 16th bin after it. The symbols are sent at 8/8, 7/8 and 6/8 of the amplitude in turn. The first and last 16 bins of every symbol are 44 cycles apart, as is the gap from carrier Nc-1 to the next carrier 0, and the other bins 11 to 30 cycles apart, drawn by a fixed-seed generator in the testbench.
-     - All 1,405 per-carrier sums and MER of layer B for a window of symbol 5, whose carriers 1 and 2 arrive while symbol 4 leaves the equalizer and take the scattered pilot at carrier 15. dm_ cells of segment 4 in symbols 5 and 6, which hold the cells of carriers 416 and 740.
-     - The equalizer's hold with bins more than 11 cycles apart, across the end of a symbol and for a pilot that is exactly the 16th bin after the cell.
+     - Mode 1, 10 symbols, forced parameters with layer A DQPSK on segments 0 to 5 and layer B QPSK on segments 6 to 12. Both coefficient phases weight tap 9 alone (256), so carriers 3c + 1 and 3c + 2 take column c + 5, and every tap of carrier 108p + 92 in a differential segment takes the next segment's carrier-0 column, whose pilot is the 16th bin after it. The symbols are sent at 8/8, 7/8 and 6/8 of the amplitude in turn. The first and last 16 bins of every symbol are 44 cycles apart, as is the gap from carrier Nc-1 to the next symbol's first bin, and the other bins 11 to 30 cycles apart, drawn by a fixed-seed generator in the testbench. Symbol 9 starts at carrier 410, above the last listed carrier of segment 5, and selects segment 1. Its first 11 bins are 11 cycles apart and the 12th follows 44 cycles later, so the last two cells of symbol 8 leave in that gap while carriers 410 to 420 are held.
+     - All 1,405 per-carrier sums and MER of layer B for a window of symbol 5, whose carriers 1 and 2 arrive while symbol 4 leaves the equalizer and take the scattered pilot at carrier 15. dm_ cells of segment 4 in symbols 5 and 6, which hold the cells of carriers 416 and 740. dm_ cells of segment 1 in symbol 9, which hold the cell of carrier 416 (data cell 6 of segment 5 after the start at carrier 410), whose 16th bin is again the pilot at carrier 432.
+     - The equalizer's hold with bins more than 11 cycles apart, across the end of a symbol and for a pilot that is exactly the 16th bin after the cell. Cells of a new symbol held through the slots in which the previous symbol's last cells leave.
    * - switch_hold
      - Mode 1, 10 full symbols, flat real channel with pilots of 4,667 LSB, the spacing run's forced parameters. In a gap before symbol 5, ``PARAM_FORCED`` changes to one QPSK layer of 13 segments and the transmitter changes with it. Symbols 5 to 7 arrive under hold with the old list, and the new list is loaded in the gap before symbol 8. Coefficient phase 0 keeps the reset pair and phase 1 weights tap 4 alone by 511, so carriers 3c + 2 have estimates of 9,316 LSB.
      - PARAM_IN_USE, PARAM_SWITCH, LIST_STALE, LIST_READY cleared and STATUS.HOLD in symbol 6, no dm_valid for the held symbols, HOLD clear in symbol 8. For a window of symbol 8, started under hold: MER of the layer, the per-carrier sums at carriers k - 2, k and k + 1 for the carrier-0 column k of each segment that was differential, whose next scattered pilot comes in symbol 10, and those of every other carrier 3c + 2. dm_ cells of segment 1 in symbols 8 and 9.
@@ -214,4 +214,6 @@ Scan is checked by the chain-flush simulation and unknown values after reset by 
 * ``STATUS.TDI_FILLED`` is read in four symbols of the interleave run, each where the two output symbols that may be running agree, so the symbol at which it changes is not checked.
 * The readys in a clk reset are checked with a read waiting only. No write is waiting, so an ``s_axi_awready`` or ``s_axi_wready`` that the slave raises only for a valid write address or data would not be seen.
 * In the spacing run, two of the differential carriers whose pilot is the 16th bin after them (416 and 740) reach the judged dm_ cells. The others (524, 632 and 848, and 956 in symbols of scattered-pilot phase 0) go to segments that are not selected, and DQPSK cells enter no MER sum. A gap of exactly 11 cycles before the 16th bin would hide a miss for that cell. The case of carrier Nc-1 as the 16th bin is not run with bins more than 11 cycles apart.
+* Cells of a new symbol that are held while the previous symbol's last cells leave after its carrier Nc-1 are judged in one symbol only. In symbol 9 of the spacing run, carriers 410 to 420 wait through two such slots, and only the cell of carrier 416 reaches the judged dm_ cells.
+* After a jump in carrier index the specification passes the list entries below the new carrier at one per slot, but the design passes one per bin. In an experiment outside the runs, an eight-symbol spacing run whose symbol 7 started at carrier 416, with 21 entries below it, its first five bins 11 cycles apart, a gap of 44 cycles and then gaps of 11 to 30 cycles, the design took the continual pilot at carrier 432 as a data cell. The 16 judged cells of segment 3 and the two of carriers 416 to 431 then differed from the model. Every run starts its symbols where one entry per bin is enough, so the difference does not show.
 * Estimates beyond 16 bits are checked at one size (9,316 LSB, real) and one coefficient phase.

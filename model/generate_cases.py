@@ -41,6 +41,7 @@ CFG = dict(
     carrier3_count=136, window3_start=137, window3_length=138, layers3=140, gap=160,
     gap_dropped=161, reads=162, absent3_from=180, absent3_to=181, dm2_first=182, dm2_count=183,
     spacing=184, scales=185, forced2=186, force_symbol=187, carrier_split=188,
+    burst=189,
 )
 CFG_WORDS = 256
 # symbols from which the transmitters take turns again after the first switch
@@ -242,6 +243,9 @@ def write_run(run):
     cfg[CFG["watchdog"]] = int(run["symbols"] * nc * mean_gap * 1.25 + 200000)
     if "spacing" in run:
         cfg[CFG["spacing"]] = edge_gap | (edge_bins << 8) | (random_gap << 16)
+    if "burst" in run:
+        symbol, bins, gap = run["burst"]
+        cfg[CFG["burst"]] = (symbol << 24) | (bins << 8) | gap
     if "scales" in run:
         cfg[CFG["scales"]] = sum(scale % 8 << (4 * index) for index, scale in enumerate(run["scales"]))
     if "forced_switch" in run:
@@ -531,12 +535,17 @@ def runs():
     # with tap 9 alone, the first cells of a symbol take the column five above their own,
     # and carrier 108p + 92 of a differential segment the next segment's carrier-0 column,
     # whose pilot is the 16th bin after it. segment 4 sends the cells of carriers 416 and 740.
+    # symbol 9 starts at carrier 410, above every listed carrier of segment 5, and its 22 bins
+    # below carrier 432 let the tracker pass the 21 list entries. its first 11 bins come
+    # 11 cycles apart, so carrier 416 waits through the last flush slots of symbol 8 below
+    # cells of its own symbol. it is then data cell 6 of segment 5, which goes to segment 1.
     mixed = layers((DQPSK, 0, 6), (QPSK, 0, 7))
     late_tap = [[0] * 9 + [256], [0] * 9 + [256]]
-    yield dict(name="spacing", mode=1, symbols=7, period=8, gain=gain, seed=7, offset=0,
+    yield dict(name="spacing", mode=1, symbols=10, period=8, gain=gain, seed=7, offset=0,
                tx=mixed, forced=mixed, lists=[mixed], segment=4, frames=[],
                coefficients=late_tap, scales=[8, 7, 6, 8, 7, 6, 8, 7], spacing=(44, 16, 30),
-               window=(5, 1), dm=(5, 2))
+               changes={9: 1}, jumps=[(9, 0, 409)], burst=(9, 11, 44), window=(5, 1),
+               dm=(5, 2), dm2=(9, 1))
 
     # pilots of 4,667 LSB and a weight of 511/256 on column c at carriers 3c + 2 give
     # estimates of 9,316 LSB there. carriers 3c and 3c + 1 keep the reset pair.
