@@ -162,7 +162,7 @@ With ``PARAM_FORCE`` set, the parameters in use are ``PARAM_FORCED``. The TMCC-d
 MER unit
 --------
 
-The MER unit slices each equalized data cell of a QPSK, 16QAM or 64QAM layer to the nearest point of the layer's constellation (QPSK (+-1 +-j)/sqrt(2), 16QAM levels +-1 and +-3 over sqrt(10), 64QAM levels +-1 to +-7 over sqrt(42)), and adds the error power |z - ideal|^2 to the sum of the cell's carrier and to its layer's error sum, the ideal point's power |ideal|^2 to the layer's reference sum, and 1 to the layer's cell count. Powers are in units of 2^-16, and each cell's error power is rounded to that unit. Cells of a DQPSK layer are not accumulated, and the layer's bit in ``STATUS`` is set. MER in dB is 10 log10(reference / error) for a layer, and 10 log10(cells / error) for a carrier, with the carrier's cell count taken from the window length.
+The MER unit slices each equalized data cell of a QPSK, 16QAM or 64QAM layer to the nearest point of its layer's constellation in the parameters in use of the cell's own symbol (QPSK (+-1 +-j)/sqrt(2), 16QAM levels +-1 and +-3 over sqrt(10), 64QAM levels +-1 to +-7 over sqrt(42)), and adds the error power |z - ideal|^2 to the sum of the cell's carrier and to its layer's error sum, the ideal point's power |ideal|^2 to the layer's reference sum, and 1 to the layer's cell count. Powers are in units of 2^-16, and each cell's error power is rounded to that unit. Cells of a DQPSK layer are not accumulated, and the layer's bit in ``STATUS`` is set. MER in dB is 10 log10(reference / error) for a layer, and 10 log10(cells / error) for a carrier, with the carrier's cell count taken from the window length.
 
 A window starts with ``MER_CONTROL.START``, and ``STATUS.MER_BUSY`` is high from then until ``MER_DONE``. The unit first clears the per-carrier sums and the layer registers, which takes 2,048 cycles plus one for each firmware read of a sum in that time, and cells that reach the unit during the clear are not accumulated. It then accumulates from the next symbol start for ``MER_WINDOW`` symbols, and sets ``MER_DONE``. A symbol start here is the symbol's first cell reaching the MER unit, about 20 slots after its first bin, so a window started in symbol s covers symbol s+1 only if the clear ends before that. Symbols under hold are not counted. The per-carrier sums saturate at 2^32-1. The sum of carrier k is in word (k / 2) mod 2048 of memory k / 4096, the low 32 bits for even k.
 
@@ -332,17 +332,17 @@ The reduced outline is cut from the base outline's database after scan stitching
      - Base outline
      - Reduced outline
    * - Die
-     - 3290.40 x 4600.26 um
-     - 2940.00 x 4600.26 um
+     - 3292.32 x 4600.26 um
+     - 2941.92 x 4600.26 um
    * - Core
-     - 3271.20 x 4585.14 um
-     - 2920.80 x 4585.14 um
+     - 3273.12 x 4585.14 um
+     - 2922.72 x 4585.14 um
    * - Starting utilization
      - 50%
      - 56%
    * - West stripe
-     - 817.8 um
-     - 467.4 um
+     - 819.7 um
+     - 469.3 um
    * - TopMetal1 straps, VDD and VSS
      - 43 and 44
      - 38 and 39
@@ -351,7 +351,7 @@ The other items are sized as in the base outline, by the same rules:
 
 * The macro array keeps its rows, columns, orientations and gaps. It stays flush with the east core edge, so it moves 350.4 um west with that edge.
 * The channel heights follow from the core height alone, so they are the base's (731.2, 424.8 and 260.4 um).
-* The west stripe gives up the whole 350.4 um. The 467.4 um that remain still exceed the 288 um that channel 1's bus needs to turn north or south.
+* The west stripe gives up the whole 350.4 um. The 469.3 um that remain still exceed the 288 um that channel 1's bus needs to turn north or south.
 * The grid is generated again on the new rows. The TopMetal1 straps keep their pitch and offset from the west core edge, so the reduced outline has the base's straps less the five easternmost pairs. The Metal5 straps of each macro are placed relative to the macro and move with it.
 * The clock trees are built again on the new placement, to the same fanout limit, SRAM clock advance and s_axi_aclk offset. Their trunks still start at the base's clock pins and run down the stripe, which is now 350.4 um narrower, while the runs east along the channels keep their length.
 
