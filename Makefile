@@ -89,10 +89,10 @@ $(BUILD_DIR)/14_route.odb: $(BUILD_DIR)/13_shift.odb flow/detail_route.tcl $(FLO
 	$(call openroad_stage,detail_route,14_route)
 
 # an ECO round on the routed database, timed on its own extraction
-$(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/14_route.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/14_route.odb flow/eco.tcl flow/clock_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,eco,15_eco,ECO_MODE=func)
 
-$(BUILD_DIR)/16_eco.odb: $(BUILD_DIR)/15_eco.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD_DIR)/16_eco.odb: $(BUILD_DIR)/15_eco.odb flow/eco.tcl flow/clock_procs.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call openroad_stage,eco,16_eco,ECO_MODE=last)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/16_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON)

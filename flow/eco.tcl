@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_procs.tcl
 # func: the first round on the routed database; last: a second round on what the first rerouted;
 # shift: the chains' hold, not in the flow's chain
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
@@ -45,6 +46,29 @@ global_route -start_incremental
 # sizing and pin swaps only: a buffer removed leaves a merged net whose global route misses its new
 # pins (GRT-0703), and rebuffering from the global routes fails on nets with the router's antenna
 # diodes (RSZ-0074)
+# A weak clock buffer on a long wire: the tree stage makes the inner members of the builder's delay strings
+# sg13g2_buf_2 while their nets are short, and an SRAM tap hung on such a net later can add millimetres of
+# wire (rebuild_09: 0.88 ns of transition at slow, and the string's registers 0.6 ns late, one of them a port
+# register past the port-skew bar). A clock buffer of up to sg13g2_buf_4 whose output transition at slow
+# exceeds 0.3 ns becomes sg13g2_buf_8 ahead of the repair, which then mends the hold it moves.
+if {$mode eq "func"} {
+  set strong [lindex [get_lib_cells */sg13g2_buf_8] 0]
+  set weak_clock 0
+  foreach net [clock_nets] {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_buf_[124]$} $master]} continue
+    set pin [sta_pin [$net getFirstOutput]]
+    if {$pin eq ""} { error "clock buffer [$driver getName]: no timing pin" }
+    set slew [get_property $pin slew_max]
+    if {$slew <= 0.3} continue
+    puts [format "clock buffer %s (%s): %.3f ns at its output, now sg13g2_buf_8" [$driver getName] $master $slew]
+    replace_cell [$driver getName] $strong
+    incr weak_clock
+  }
+  puts "weak clock buffers resized: $weak_clock"
+}
+
 if {$mode ne "shift"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering
