@@ -46,13 +46,55 @@ global_route -start_incremental
 # sizing and pin swaps only: a buffer removed leaves a merged net whose global route misses its new
 # pins (GRT-0703), and rebuffering from the global routes fails on nets with the router's antenna
 # diodes (RSZ-0074)
+if {$mode ne "shift"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering
+}
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+
+# Register clock pins at the end of a long leaf wire: the tree builder can leave a leaf buffer on one side
+# of a macro row and its registers on the other (rebuild_09, reduced outline: a sg13g2_buf_16 driving seven
+# registers 1.34 mm away, 227 ps of transition at typical against the clock plan's 150 ps). Where register
+# clock pins of a clock net see more than 0.18 ns at slow (150 ps at typical is about 185 ps at slow on such
+# a wire), a sg13g2_buf_8 at their centroid drives them. It comes first, while the resizer's view of the
+# parasitics still holds.
+if {$mode eq "func"} {
+  set leaf_buffers 0
+  foreach net [clock_nets] {
+    set far {}
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm [clock_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* [$master getName]]} continue
+      set pin [sta_pin $iterm]
+      if {$pin eq ""} { error "clock load [[$iterm getInst] getName]: no timing pin" }
+      if {[get_property $pin slew_max] <= 0.18} continue
+      lappend far $pin
+      lassign [$iterm getAvgXY] - x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    if {![llength $far]} continue
+    set count [llength $far]
+    set x [expr {$x_sum / $count / [$block getDbUnitsPerMicron]}]
+    set y [expr {$y_sum / $count / [$block getDbUnitsPerMicron]}]
+    puts [format "clock net %s: %d register clock pins over 0.18 ns, a sg13g2_buf_8 at %.1f %.1f" [$net getName] $count $x $y]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list $x $y] \
+      -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_net_$leaf_buffers
+    incr leaf_buffers
+  }
+  puts "leaf buffers for register clock pins: $leaf_buffers"
+}
+
 # A weak clock buffer on a long wire: the tree stage makes the inner members of the builder's delay strings
 # sg13g2_buf_2 while their nets are short, and an SRAM tap hung on such a net later can add millimetres of
 # wire (rebuild_09: 0.88 ns of transition at slow, and the string's registers 0.6 ns late, one of them a port
 # register past the port-skew bar). A clock buffer of up to sg13g2_buf_4 whose output transition at slow
-# exceeds 0.3 ns becomes sg13g2_buf_8 ahead of the repair, which then mends the hold it moves.
+# exceeds 0.3 ns becomes sg13g2_buf_8. The swap comes after the repair, whose calls stop on a netlist changed
+# under the read extraction (EST-0104), so the second round mends the setup and hold that it moves.
 if {$mode eq "func"} {
-  set strong [lindex [get_lib_cells */sg13g2_buf_8] 0]
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
   set weak_clock 0
   foreach net [clock_nets] {
     set driver [[$net getFirstOutput] getInst]
@@ -63,17 +105,11 @@ if {$mode eq "func"} {
     set slew [get_property $pin slew_max]
     if {$slew <= 0.3} continue
     puts [format "clock buffer %s (%s): %.3f ns at its output, now sg13g2_buf_8" [$driver getName] $master $slew]
-    replace_cell [$driver getName] $strong
+    $driver swapMaster $strong
     incr weak_clock
   }
   puts "weak clock buffers resized: $weak_clock"
 }
-
-if {$mode ne "shift"} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering
-}
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
 # only new and resized cells move: the rest stay where the router left them
 set held {}
