@@ -339,3 +339,39 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - DRC and LVS clean, no antenna net; SIGNOFF PASS; clock power 7.85 mW
      - 927,470
+   * - rebuild_09 first run, base (RTL mends)
+     - 456f7b1
+     - full sign-off run
+     - +0.308
+     - 0.000
+     - +0.062
+     - 0
+     - DRC and LVS clean; SIGNOFF FAIL on port skew (0.939 ns at u_fdi.buffer_word[127])
+     - 948,775
+   * - rebuild_09 first run, reduced (RTL mends)
+     - 456f7b1
+     - sign-off run stopped after its clocks check
+     - 
+     - 
+     - 
+     - 0
+     - clocks check failed on clock-pin slew (227 ps at typical at seven u_tdi registers)
+     - 941,334
+   * - rebuild_09, base (adopted)
+     - dc1a486
+     - full sign-off run
+     - +0.302
+     - 0.000
+     - +0.062
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS; clock power 8.69 mW
+     - 948,741
+   * - rebuild_09, reduced (adopted)
+     - dc1a486
+     - full sign-off run
+     - +0.331
+     - 0.000
+     - +0.040
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS; clock power 8.20 mW
+     - 941,441

@@ -2,38 +2,38 @@
 
 busselton-mer is the ISDB-T segmented MER analyzer block of a broadcast measurement ASIC. It takes one FFT bin every 11 cycles from the OFDM front end, classifies each carrier, estimates the channel from the scattered pilots, equalizes every cell, decodes TMCC, and accumulates the modulation error ratio per carrier and per layer. It also deinterleaves one selected segment in frequency and time and sends it to the demapper. The block is hardened flat on IHP SG13G2 at 89.40 MHz, with about 32,000 standard cells and 16 SRAM macros, in a base outline for stepping A and a reduced outline for stepping B.
 
-<img src="runs/rebuild_08.png" width="240" alt="routed base outline, 3.29 x 4.60 mm: logic in the west stripe and the channels, the macro array to the east with the two small stores in row 2's third column"> <img src="runs/rebuild_08_reduced.png" width="215" alt="routed reduced outline, 2.94 x 4.60 mm: the same array with the west stripe narrowed">
+<img src="runs/rebuild_09.png" width="240" alt="routed base outline, 3.29 x 4.60 mm: logic in the west stripe and the channels, the macro array to the east with the two small stores in row 2's third column"> <img src="runs/rebuild_09_reduced.png" width="215" alt="routed reduced outline, 2.94 x 4.60 mm: the same array with the west stripe narrowed">
 
-Base outline (left, stepping A) and reduced outline (right, stepping B), routed, drawn from their GDS in rebuild_08.
+Base outline (left, stepping A) and reduced outline (right, stepping B), routed, drawn from their GDS in rebuild_09.
 
 The documents are in doc/: the specification with its floorplan and clock plan (doc/specification.rst), the ports and registers (doc/interface.rst), the integration notes with the hand-off views (doc/integration.rst), the pin order (doc/pin_order.rst), the design review table and the test plan. Runs of the flow and their records are in runs/.
 
 ## Targets and results
 
-Every figure comes from rebuild_08 (runs/rebuild_08.rst), whose flow is the one at the head: `make signoff` at commit ebff0a1 in a clean clone from an empty build folder, both outlines side by side at 8 and 7 threads, every stage and the full sign-off run of each, with the hand-off views and `signoff run --release` on the same databases. Release 1.1's figures came from rebuild_07 (runs/rebuild_07.rst), release 1.0's from rebuild_03.
+Every figure comes from rebuild_09 (runs/rebuild_09.rst), whose RTL and flow are the ones at the head: `make signoff` at commit dc1a486 in a clean clone from an empty build folder, both outlines side by side at 8 and 7 threads, every stage and the full sign-off run of each, with the hand-off views and `signoff run --release` on the same databases. Release 1.2's figures came from rebuild_08 (runs/rebuild_08.rst), release 1.1's from rebuild_07 and release 1.0's from rebuild_03.
 
 | Target | Specification | Base outline | Reduced outline |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS busselton_mer: 28 passed, none open | SIGNOFF PASS busselton_mer_reduced: 29 passed, none open (frozen included) |
-| Core clock | 89.40 MHz (11.186 ns), every corner with 5% OCV, 0.34 ns setup uncertainty, extracted parasitics | setup met in both modes at every corner, worst +0.312 ns | setup met in both modes at every corner, worst +0.347 ns |
+| Core clock | 89.40 MHz (11.186 ns), every corner with 5% OCV, 0.34 ns setup uncertainty, extracted parasitics | setup met in both modes at every corner, worst +0.302 ns | setup met in both modes at every corner, worst +0.331 ns |
 | AXI4-Lite clock | 44.70 MHz, synchronous to the core clock, 0.5 ns of pin skew allowed between the clocks | met with the core clock | met with the core clock |
-| Hold | met at every corner in both modes | worst +0.059 ns | worst +0.037 ns |
+| Hold | met at every corner in both modes | worst +0.062 ns | worst +0.040 ns |
 | Throughput | one bin every 11 cycles | 11.0 cycles per bin (bench_bin_interval_cycles) | same netlist |
-| Testbench | self-checking, written from the specification | 6 runs pass, every dm_ cell judged | same netlist |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30 and 14 of 20 | same netlist |
-| Coverage | 90% of lines and of branches | 98.8% of lines, 96.9% of branches | same netlist |
-| Size | about 32,000 standard cells, INTERP_TAPS 6 to 12 | 31,786 logic cells with INTERP_TAPS = 10 | same netlist (frozen check: logic, ports, pins and pin order kept) |
+| Testbench | self-checking, written from the specification | 10 runs pass, every dm_ cell judged | same netlist |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30 and 15 of 20 | same netlist |
+| Coverage | 90% of lines and of branches | 99.0% of lines, 97.8% of branches | same netlist |
+| Size | about 32,000 standard cells, INTERP_TAPS 6 to 12 | 32,129 logic cells with INTERP_TAPS = 10 | same netlist (frozen check: logic, ports, pins and pin order kept) |
 | Starting utilization | 50% base, 56% reduced | 50.0% (3.27 x 4.59 mm core) | 56.0% (2.92 x 4.59 mm core; scripts/check_outline.py) |
 | Pins | reduced: west, north and south pins at the base's coordinates, none on the east edge | 64 west, 117 north, 20 south | 201 of 201 at the base's coordinates, 0 east (scripts/check_outline.py) |
-| Clock trees | fanout 8, clock-pin slew 150 ps at typical, port registers within the port-skew bar | met (clocks 16 of 16), worst clock-pin slew 99 ps, port skew 0.424 ns | met (clocks 16 of 16), worst clock-pin slew 86 ps, port skew 0.309 ns |
-| Clock plan | register skew 0.80 ns at slow and 0.40 ns at fast; SRAM clocks ahead of every register at their pins by the clock plan's window; s_axi_aclk within 0.3 ns of clk | not met: skew 0.824 / 0.426 ns; 5 of 16 SRAMs inside the window (per-carrier sums 0 0.435 / 0.173 ns, previous-cell store 0.416 / 0.169 ns); s_axi_aclk +0.337 / +0.048 ns | not met: skew 0.889 / 0.448 ns; 12 of 16 SRAMs inside the window (symbol buffer 1 down to 0.200 ns at fast); s_axi_aclk +0.304 / +0.098 ns |
-| Clock insertion delay | clk's mean register arrival at slow at most 4.0 ns (least the outline allows: 2.53 ns base, 2.45 ns reduced) | not met: 5.39 ns (rebuild_07 5.39) | not met: 4.55 ns (rebuild_07 4.82) |
+| Clock trees | fanout 8, clock-pin slew 150 ps at typical, port registers within the port-skew bar | met (clocks 16 of 16), worst clock-pin slew 80 ps, port skew 0.351 ns | met (clocks 16 of 16), worst clock-pin slew 101 ps, port skew 0.315 ns |
+| Clock plan | register skew 0.80 ns at slow and 0.40 ns at fast; SRAM clocks ahead of every register at their pins by the clock plan's window; s_axi_aclk within 0.3 ns of clk | not met: skew 0.620 / 0.226 ns (met); 15 of 16 SRAMs inside the window (per-carrier sums 1 0.255 ns at fast against 0.33); s_axi_aclk +0.390 / +0.132 ns | not met: skew 0.897 / 0.343 ns; 15 of 16 SRAMs inside the window (symbol buffer 1 0.742 ns at slow against 0.81); s_axi_aclk +0.230 / +0.061 ns (met) |
+| Clock insertion delay | clk's mean register arrival at slow at most 4.0 ns (least the outline allows: 2.53 ns base, 2.45 ns reduced) | not met: 4.89 ns (rebuild_08 5.39) | not met: 4.83 ns (rebuild_08 4.55) |
 | Electrical | Liberty's slew, capacitance and fanout limits | met (19 of 19) | met (19 of 19) |
-| Clock power | at typical on the workload run, at most 10.1 mW base, 9.25 mW reduced | met: 8.26 mW (rebuild_07 12.61) | met: 7.85 mW (rebuild_07 11.56) |
-| Power | (no limit) | 21.2 mW at typical on the workload run (clock 8.3, macros 7.2) | 20.7 mW at typical on the workload run (clock 7.9, macros 7.2) |
-| Added cells | at most 15,000 after scan insertion (scripts/added_cells.py) | not met: 15,163 (rebuild_07 20,002) | met: 14,365 (rebuild_07 20,192) |
-| Cell area | standard cells at most 0.95 mm2 | met: 936,132 um2 (rebuild_07 1,047,803) | met: 927,470 um2 (rebuild_07 1,048,299) |
-| Static IR drop | 3% per rail | 0.067%, fed over the TopMetal1 pins | 0.076%, fed over the TopMetal1 pins |
+| Clock power | at typical on the workload run, at most 10.1 mW base, 9.25 mW reduced | met: 8.69 mW (rebuild_08 8.26) | met: 8.20 mW (rebuild_08 7.85) |
+| Power | (no limit) | 21.6 mW at typical on the workload run (clock 8.7, macros 7.2) | 21.1 mW at typical on the workload run (clock 8.2, macros 7.2) |
+| Added cells | at most 15,000 after scan insertion (scripts/added_cells.py) | not met: 15,350 (rebuild_08 15,163) | not met: 15,099 (rebuild_08 14,365) |
+| Cell area | standard cells at most 0.95 mm2 | met: 948,741 um2 (rebuild_08 936,132) | met: 941,441 um2 (rebuild_08 927,470) |
+| Static IR drop | 3% per rail | 0.069%, fed over the TopMetal1 pins | 0.092%, fed over the TopMetal1 pins |
 | Routing, antenna | no opens, shorts or router violations; no antenna fault | clean, no antenna net | clean, no antenna net |
 | Equivalence, gate-level simulation | final netlist equal to the synthesized one and to the RTL | equiv, rtl and gatesim pass | equiv, rtl and gatesim pass |
 | DRC and LVS | clean | DRC (the kit's main rules) and LVS clean | DRC (the kit's main rules) and LVS clean |
@@ -41,28 +41,31 @@ Every figure comes from rebuild_08 (runs/rebuild_08.rst), whose flow is the one 
 
 ## Status
 
-Both outlines pass the sign-off command: SIGNOFF PASS for busselton_mer and busselton_mer_reduced from one `make signoff` at one commit from an empty build folder (rebuild_08). The block is nevertheless not signed off by the project's own terms, because its clock-plan check (scripts/check_clocks.py) fails on both outlines, and two release 1.2 targets are not met. What is closed and what is open:
+Both outlines pass the sign-off command: SIGNOFF PASS for busselton_mer and busselton_mer_reduced from one `make signoff` at one commit from an empty build folder (rebuild_09). The block is nevertheless not signed off by the project's own terms, because its clock-plan check (scripts/check_clocks.py) fails on both outlines, and the insertion-delay and added-cell targets are not met. What is closed and what is open:
 
 Closed
-- Every sign-off check of both outlines from one rebuild (rebuild_08), with the four-state and scan-shift checks, and for the reduced outline its frozen netlist, pins and pin order against the base (frozen 4 of 4), starting utilization 56.0% and every west, north and south pin at the base's coordinates (scripts/check_outline.py).
-- Hand-off views of both outlines by `make handoff` and `make reduced-handoff`, whose checks pass on rebuild_08's databases (LEF, pin table, GDS, both netlists, Liberty at three corners, SDC of both modes at three corners, SPEF), each timing view written in a session with its own corner alone; the pin tables of the two outlines are identical on the west, north and south edges (`make check-pin-order`).
-- Clock power at typical on the workload run: 8.26 mW (base) and 7.85 mW (reduced), against 12.61 and 11.56 mW in release 1.1, from two resizes after the tree builder (its delay strings' members to sg13g2_buf_2, lightly loaded sg13g2_buf_16 to sg13g2_buf_8) and clock wires cut at 770 um. scripts/clock_power.py splits the figure by part of the tree, gives each gate's enable activity and the ungated registers' changes per slot (runs/rebuild_08.rst).
-- Repeater distance derived for each layer from the kit's slow Liberty and the layer values (scripts/repeater_distance.py, specification, Repeaters and tie cells) and used by the repairs (1,120 um) and the clock tree (770 um); one tie cell for up to eight constant pins within 40 um. Long-wire buffers 2,904 / 2,795 (6,434 / 6,420 before), tie cells 314 (2,228), standard-cell area 936,132 / 927,470 um2 (1,047,803 / 1,048,299), within the 0.95 mm2 target; the reduced outline's added cells are within 15,000 (14,365).
-- The least clock insertion delay of each outline is derived (scripts/latency_floor.py, specification, Clock plan: 2.53 ns base, 2.45 ns reduced), and the placement density is read by region (scripts/density_regions.py, specification, Floorplan).
-- The rebuild record quotes the worst setup and hold paths of each outline (`make worst-paths`), and the flow's hold was compared with sign-off's at the 20 worst endpoints of each outline (runs/rebuild_08.rst).
-- `signoff run --release` passes on both levels (runs/rebuild_08.rst).
-- No antenna net; the repair stages remove strings of setup-repair buffers (runs/reduced_01.rst); every dm_ cell is judged by the testbench, and both former mutant survivors without a reason have one (doc/verification.rst).
+- Nine defects seen at the ports and registers are mended in the RTL, each at its cause, and each has a testbench check that fails on the RTL before the mends (commit 0660cd4) and passes after them (runs/rebuild_09.rst, doc/verification.rst): the MER unit slices every cell with its own symbol's modulation at a change of the parameters in use (run switch); a continual pilot at carrier 0 updates the pilot history only in a segment that is differential in its own symbol (switch_hold); the first symbol after enable restarts the time deinterleaver (interleave) and advances the scattered-pilot phase (enable); the equalizer holds every cell for its 16 arrivals at any bin spacing, flushes only the old symbol's cells and reads the history after the 16th bin's update (spacing); the channel estimate keeps the full range of the tap sum (switch_hold); the dm_ outputs change only with a cell that is sent (a check in every run); and no AXI4-Lite ready is given from the first s_axi_aclk edge after rst_n falls until the clk domain is out of reset (resets).
+- Every sign-off check of both outlines from one rebuild (rebuild_09), with the four-state and scan-shift checks, and for the reduced outline its frozen netlist, pins and pin order against the base (frozen 4 of 4), starting utilization 56.0% and every west, north and south pin at the base's coordinates (scripts/check_outline.py).
+- Two clock faults of the new layout are repaired by rules in the first ECO round (flow/eco.tcl): a weak clock buffer on a long wire becomes sg13g2_buf_8 (the base's port skew went from 0.939 to 0.351 ns), and register clock pins at the end of a long leaf wire get a buffer of their own (the reduced outline's clock-pin slew went from 227 to 101 ps at typical).
+- Hand-off views of both outlines by `make handoff` and `make reduced-handoff`, whose checks pass on rebuild_09's databases (LEF, pin table, GDS, both netlists, Liberty at three corners, SDC of both modes at three corners, SPEF), each timing view written in a session with its own corner alone; the pin tables of the two outlines are identical on the west, north and south edges (`make check-pin-order`).
+- Clock power (8.69 and 8.20 mW) and standard-cell area (948,741 and 941,441 um2) stay within their targets; the base's register skew is inside both bars of the clock plan (0.620 / 0.226 ns).
+- `signoff run --release` passes on both levels (runs/rebuild_09.rst).
 
 Open
-- The clock plan's own check (scripts/check_clocks.py, two rows in signoff/pending): register skew on the base 0.824 / 0.426 ns at slow / fast against 0.80 / 0.40 ns, with 11 SRAMs short of their least advance (per-carrier sums 0 down to 0.173 ns at fast against 0.33 ns) and s_axi_aclk's registers +0.337 ns from clk's mean at slow (limit 0.3); on the reduced outline 0.889 / 0.448 ns, four SRAMs short, s_axi_aclk +0.304 ns. Sign-off's hold, slack and clocks checks pass on both regardless. Eight rebuilds of the base and six of the reduced outline have been run against it (runs/rebuild_01.rst to runs/rebuild_08.rst). Register skew is closer to its bars than in release 1.1 (0.900 / 0.532 and 0.924 / 0.464 ns), but the resizes for clock power changed the tree delays against which the SRAM taps and s_axi_aclk's root chain are sized. The cause that remains is the tree's structure: its root at the array's middle and branches that cross the macro rows twice.
-- clk's mean register arrival at slow: 5.39 ns (base) and 4.55 ns (reduced) against 4.0 ns. The designed clock trunk across the macro array (one trunk down the west stripe, one branch per channel, one net per gap and row crossing) that it needs was not attempted (doc/design_review.rst, I8 and I9).
-- Cells added after scan insertion in the base: 15,163 against 15,000. The longer repeater distance put 247 more antenna diodes into the ECO rounds and the lighter clock tree 359 more clock-tree cells (runs/rebuild_08.rst).
-- Hold correlation (doc/design_review.rst, I12): the two extractions agree to the picosecond, but sign-off reads the base's worst hold 0.050 ns higher than the flow, not traced further, and in the reduced outline a one-corner reading finds a -0.001 ns hold path that the flow's two-corner final stage hid and sign-off passes (+0.037 ns). The ECO rounds and the final stage still load both corners in one session.
-- The fanout buffers (about 5,400 in each outline, under the Liberty's fanout limit of 8) are counted but not reduced.
+- The clock plan's own check (scripts/check_clocks.py, two rows in signoff/pending): on the base, s_axi_aclk's registers stand +0.390 ns from clk's mean at slow (limit 0.3) and the second per-carrier sum store's clock is 0.255 ns ahead of its earliest register at fast (0.33 needed); on the reduced outline the register skew is 0.897 / 0.343 ns against 0.80 / 0.40 ns and the second symbol buffer's clock is 0.742 ns ahead at slow (0.81 needed). Sign-off's hold, slack and clocks checks pass on both regardless. Nine rebuilds of the base and seven of the reduced outline have been run against it (runs/rebuild_01.rst to runs/rebuild_09.rst). The cause that remains is the tree's structure: its root at the array's middle and branches that cross the macro rows twice.
+- clk's mean register arrival at slow: 4.89 ns (base) and 4.83 ns (reduced) against 4.0 ns. The designed clock trunk across the macro array (one trunk down the west stripe, one branch per channel, one net per gap and row crossing) that it needs was not attempted (doc/design_review.rst, I8 and I9).
+- Cells added after scan insertion: 15,350 (base) and 15,099 (reduced) against 15,000 (rebuild_08: 15,163 and 14,365).
+- Hold correlation (doc/design_review.rst, I12): the ECO rounds and the final stage still load both corners in one session.
+- The fanout buffers (about 5,460 in each outline, under the Liberty's fanout limit of 8) are counted but not reduced.
+- After a jump in carrier index the specification passes the special-carrier list entries below the new carrier at one per slot, but the design passes one per bin, so with bins more than 11 cycles apart a listed carrier just after a jump can be taken as a data cell. Found in an experiment outside the runs (doc/verification.rst, Not covered), not mended.
 
-Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of symbol 0 when that symbol is under hold and the first after enable, which the specification does not define; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own final stage reads hold at fast with both corners loaded in one session (I12 above).
+Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of the first symbol after reset, which is always under hold; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own final stage reads hold at fast with both corners loaded in one session (I12 above).
 
-The RTL is frozen at commit 0660cd4: the RTL files and design.json have not changed since, and the runs above did not call for a change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL files and design.json have not changed since commit 456f7b1, whose nine mends after the freeze at 0660cd4 are named with their failing checks in runs/rebuild_09.rst. No ECO script or metal-change patch of an earlier layout exists beside the flow: rebuild_09 is a full run from the RTL. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+
+## Release 1.3
+
+Version 1.3 is tagged v1.3. Its layouts, views and figures come from rebuild_09 at commit dc1a486; the files that build them are the same at the tagged commit (later commits add documents and records only). Against release 1.2 it changes the RTL at nine defects seen at the ports (listed under Status), the testbench with four new runs and new checks in three runs, and the flow's first ECO round with two clock repairs by rule. `signoff run --release` passes on busselton_mer and busselton_mer_reduced. Open at this release, as listed under Status and in signoff/pending: the project's own clock-plan check on both outlines, clk's insertion delay (4.89 and 4.83 ns against 4.0 ns) with the designed trunk it needs, the added cells of both outlines (15,350 and 15,099 against 15,000), the hold reading of the flow's two-corner sessions, and the special-carrier list's pace after a jump at wide bin spacing.
 
 ## Release 1.2
 
