@@ -163,3 +163,41 @@ In the base the register skew is inside both bars for the first time, but s_axi_
 0.390 ns after clk's mean at slow and one SRAM is short at fast, so the check still fails on both
 outlines. clk's mean register arrival at slow is 4.889 ns (base) and 4.828 ns (reduced) against the
 4.0 ns target.
+
+Hand-off and release
+--------------------
+
+``make handoff`` and ``make reduced-handoff`` in the run's clone, on its final databases, wrote every view
+and their checks passed (build/*/handoff/checks.txt), each timing view in a session with its own corner
+alone. ``make check-pin-order``: the 64 west, 117 north and 20 south pins identical in the two pin tables;
+``make pin-order`` rewrote doc/pin_order.rst with the base's new die width (3292.32 um). The hand-off SDC
+states mean arrivals of 4.842 / 3.075 / 2.088 ns for clk and 5.250 / 3.282 / 2.232 ns for s_axi_aclk at
+slow, typical and fast in the base, 4.779 / 3.039 / 2.060 and 5.030 / 3.144 / 2.134 ns in the reduced
+outline (doc/integration.rst). The reduced outline's views were written in a second call, after a
+picture target started with the wrong folder variables had rewritten its early stage files in the
+clone; those files were put back from the first run's identical copies before the views were written, and
+the final database, netlist, GDS and extractions were never touched.
+
+``signoff run --release`` on each level, on rebuild_09's databases in the run's clone, after the runs above
+had written runs/signoff.csv, side by side (``-j 6`` each):
+
+* busselton_mer: ``SIGNOFF PASS busselton_mer: 29 passed; not applicable: lock, frozen, rebuilt, levels,
+  faults``, the record check among the passed ones.
+* busselton_mer_reduced: ``SIGNOFF PASS busselton_mer_reduced: 30 passed; not applicable: lock, rebuilt,
+  levels, faults``, with frozen, goals and record among the passed checks.
+
+Neither release run judges the project's own clock check, which fails on both outlines as above. The lock
+check had nothing to judge in the clone; ``signoff lock`` passes in the project's checkout.
+
+Decision
+--------
+
+Adopted: both outlines pass sign-off with the mended RTL, the two clock faults of the first run are
+repaired by rules that any later layout goes through, and the base's register skew is inside the clock
+plan's bars for the first time. Not met from this run: the own clock check on both outlines (s_axi_aclk's
+offset and one SRAM in the base, register skew and one SRAM in the reduced outline), clk's mean arrival
+(4.89 / 4.83 ns against 4.0), and the added cells of both outlines (15,350 / 15,099 against 15,000). The
+README's figures, runs/signoff.csv and the hand-off views come from this run.
+
+Layouts, drawn from the GDS of each outline (flow/gds_picture.py): runs/rebuild_09.png (base) and
+runs/rebuild_09_reduced.png (reduced outline).
