@@ -70,7 +70,8 @@
       "+test=switch",
       "+test=enable",
       "+test=spacing",
-      "+test=switch_hold"
+      "+test=switch_hold",
+      "+test=jump"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,6 +105,10 @@ Each run is one plusargs entry, ``+test=NAME``. The testbench reads ``+period_ns
      - Mode 1, 10 full symbols, flat real channel with pilots of 4,667 LSB, the spacing run's forced parameters. In a gap before symbol 5, ``PARAM_FORCED`` changes to one QPSK layer of 13 segments and the transmitter changes with it. Symbols 5 to 7 arrive under hold with the old list, and the new list is loaded in the gap before symbol 8. Coefficient phase 0 keeps the reset pair and phase 1 weights tap 4 alone by 511, so carriers 3c + 2 have estimates of 9,316 LSB.
      - PARAM_IN_USE, PARAM_SWITCH, LIST_STALE, LIST_READY cleared and STATUS.HOLD in symbol 6, no dm_valid for the held symbols, HOLD clear in symbol 8. For a window of symbol 8, started under hold: MER of the layer, the per-carrier sums at carriers k - 2, k and k + 1 for the carrier-0 column k of each segment that was differential, whose next scattered pilot comes in symbol 10, and those of every other carrier 3c + 2. dm_ cells of segment 1 in symbols 8 and 9.
      - Pilot-column history under hold with a stale list, after a change of segment types. Estimates beyond 16 bits.
+   * - jump
+     - Mode 1, 6 symbols, forced parameters with one DQPSK layer of 13 segments, so that every segment is differential and has 12 list entries. Symbols 0 to 2, 4 and 5 are full at one bin every 11 cycles. Symbol 3 starts at carrier 679, above 76 list entries, and runs to carrier Nc-1 with its bins 44 cycles (four slots) apart. Its first listed carrier, AC2 carrier 703, is its bin 24 and arrives 96 slots after its first bin.
+     - CLASS_COUNT and AC_BITS of symbol 3. dm_ cells of segment 0 in symbols 1 to 5, among them the 51 cells of symbol 3 that come from carriers 679 and above. MER of the layer (no cells) and the per-carrier sums of carriers 679 to 755 for a window of symbol 3. A tracker that passes one entry per bin takes the ten listed carriers from 703 to 762 as data, the continual pilot at carrier 756 among them, which changes every class count and 13 of the 51 judged cells of symbol 3, cell 0 among them.
+     - Special-carrier list passed at one entry per slot after a jump in carrier index, with bins more than 11 cycles apart.
 
 Every run compares ``STATUS.SP_LOCKED`` with the model at its last register check. In every run dm_mod may change only on a cell with dm_valid and dm_first, or while rst_n is asserted, which is checked at every clk cycle. Every run judges dm_valid only after rst_n has been low for two clk edges, so that a netlist that starts from random state is not judged before its reset has acted.
 
@@ -215,5 +219,4 @@ Scan is checked by the chain-flush simulation and unknown values after reset by 
 * The readys in a clk reset are checked with a read waiting only. No write is waiting, so an ``s_axi_awready`` or ``s_axi_wready`` that the slave raises only for a valid write address or data would not be seen.
 * In the spacing run, two of the differential carriers whose pilot is the 16th bin after them (416 and 740) reach the judged dm_ cells. The others (524, 632 and 848, and 956 in symbols of scattered-pilot phase 0) go to segments that are not selected, and DQPSK cells enter no MER sum. A gap of exactly 11 cycles before the 16th bin would hide a miss for that cell. The case of carrier Nc-1 as the 16th bin is not run with bins more than 11 cycles apart.
 * Cells of a new symbol that are held while the previous symbol's last cells leave after its carrier Nc-1 are judged in one symbol only. In symbol 9 of the spacing run, carriers 410 to 420 wait through two such slots, and only the cell of carrier 416 reaches the judged dm_ cells.
-* After a jump in carrier index the specification passes the list entries below the new carrier at one per slot, but the design passes one per bin. In an experiment outside the runs, an eight-symbol spacing run whose symbol 7 started at carrier 416, with 21 entries below it, its first five bins 11 cycles apart, a gap of 44 cycles and then gaps of 11 to 30 cycles, the design took the continual pilot at carrier 432 as a data cell. The 16 judged cells of segment 3 and the two of carriers 416 to 431 then differed from the model. Every run starts its symbols where one entry per bin is enough, so the difference does not show.
 * Estimates beyond 16 bits are checked at one size (9,316 LSB, real) and one coefficient phase.

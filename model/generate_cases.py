@@ -41,7 +41,7 @@ CFG = dict(
     carrier3_count=136, window3_start=137, window3_length=138, layers3=140, gap=160,
     gap_dropped=161, reads=162, absent3_from=180, absent3_to=181, dm2_first=182, dm2_count=183,
     spacing=184, scales=185, forced2=186, force_symbol=187, carrier_split=188,
-    burst=189,
+    burst=189, slow=190,
 )
 CFG_WORDS = 256
 # symbols from which the transmitters take turns again after the first switch
@@ -241,6 +241,10 @@ def write_run(run):
     edge_gap, edge_bins, random_gap = run.get("spacing", (11, 0, 11))
     mean_gap = max(edge_gap, (11 + random_gap) / 2.0)
     cfg[CFG["watchdog"]] = int(run["symbols"] * nc * mean_gap * 1.25 + 200000)
+    if "slow" in run:
+        symbol, gap = run["slow"]
+        cfg[CFG["watchdog"]] += int(nc * (gap - 11) * 1.25)
+        cfg[CFG["slow"]] = (symbol << 24) | gap
     if "spacing" in run:
         cfg[CFG["spacing"]] = edge_gap | (edge_bins << 8) | (random_gap << 16)
     if "burst" in run:
@@ -562,6 +566,17 @@ def runs():
                lists=[mixed, single], reload_symbol=8, hold_symbol=6, switch=5, segment=1,
                frames=[], coefficients=strong_tap, window=(8, 1), carriers=[beside, upper],
                dm=(5, 5))
+
+    # symbol 3 starts at carrier 679 with 76 list entries below it, and its bins come four
+    # slots apart. AC2 carrier 703, the first listed carrier after the start, is its bin 24
+    # and arrives 96 slots after the first, once the tracker has passed the 76 entries at
+    # one a slot. a tracker that passes one a bin takes 703 and later listed carriers as data.
+    differential = layers((DQPSK, 0, 13))
+    jump_start = 679
+    yield dict(name="jump", mode=1, symbols=6, period=8, gain=gain, seed=9,
+               tx=differential, forced=differential, lists=[differential], segment=0,
+               frames=[], jumps=[(3, 0, jump_start - 1)], slow=(3, 44), window=(3, 1),
+               carriers=list(range(jump_start, 756)), dm=(1, 5), class_symbol=4)
 
 
 def main():
