@@ -334,10 +334,13 @@ module carrier_tracker
   logic        list_end;
   logic        list_closed;
   logic [9:0]  list_base;
+  logic        list_restart;
 
-  assign list_closed = list_end && !cell_first;
-  assign list_base   = cell_first ? LIST_START : list_pointer;
-  assign serve       = table_request && !table_served && slot_phase == 4'd1;
+  // the list is read in every slot, so entries below the carrier are passed one per slot after a jump
+  assign list_restart = cell_active && cell_first;
+  assign list_closed  = list_end && !list_restart;
+  assign list_base    = list_restart ? LIST_START : list_pointer;
+  assign serve        = table_request && !table_served && slot_phase == 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,7 +348,7 @@ module carrier_tracker
       store_write   <= 1'b0;
       store_address <= '0;
     end else begin
-      store_enable <= take || (cell_active && slot_phase == 4'd0 && !list_closed) || serve;
+      store_enable <= take || (slot_phase == 4'd0 && !list_closed) || serve;
       store_write  <= serve && table_write;
       if (take) begin
         store_address <= {1'b0, data_index_next};
@@ -485,15 +488,31 @@ module carrier_tracker
     if (!rst_n) begin
       cell_kind      <= CLASS_DATA;
       cell_mapped    <= 1'b0;
-      list_pointer   <= LIST_START;
-      list_end       <= 1'b0;
       map_error_seen <= 1'b0;
     end else begin
       cell_kind      <= kind_next;
       cell_mapped    <= is_data && index_in_range && cell_group != GROUP_NONE;
-      list_pointer   <= list_base + 10'(consume);
-      list_end       <= list_closed || entry_class == LIST_END || (consume && list_base == 10'd1023);
       map_error_seen <= (map_error_seen && !cell_first) || map_error_next;
+    end
+  end
+
+  // list position, in every slot that read an entry
+  logic list_clk;
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (slot_phase == 4'd3 && !list_closed),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_pointer <= LIST_START;
+      list_end     <= 1'b0;
+    end else begin
+      list_pointer <= list_base + 10'(consume);
+      list_end     <= entry_class == LIST_END || (consume && list_base == 10'd1023);
     end
   end
 
