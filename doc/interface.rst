@@ -133,7 +133,7 @@ After reset every dm_ output is 0. For each symbol, the block sends the Nd data 
 AXI4-Lite slave
 ---------------
 
-The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and asserts ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. A read is taken with ``s_axi_arready``. When a read and a write are both waiting in the same cycle, the write is taken first. The order of a read and a write that reach the slave in different cycles is the order of arrival. Every transfer completes in the clk domain, so a read always returns the value after every earlier write. A register access takes up to 11 s_axi_aclk cycles from the address handshake to the next transfer, and a register read is answered after 7. A window access takes up to 16 clk cycles more. Write strobes are honored for registers; a window access with a strobe other than 4'b1111 writes the whole word.
+The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and asserts ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. A read is taken with ``s_axi_arready``. When a read and a write are both waiting in the same cycle, the write is taken first. The order of a read and a write that reach the slave in different cycles is the order of arrival. Every transfer completes in the clk domain, so a read always returns the value after every earlier write. A register access takes up to 11 s_axi_aclk cycles from the address handshake to the next transfer, and a register read is answered 5 s_axi_aclk cycles after its address handshake, or up to 8 for the first transfer after a reset of either domain. A window access takes up to 16 clk cycles more. Write strobes are honored for registers; a window access with a strobe other than 4'b1111 writes the whole word.
 
 Responses are ``OKAY`` except in the cases below. A read of an address that holds no register returns 0 with ``OKAY``, and a write to it is ignored with ``OKAY``. Writes to read-only registers are ignored.
 

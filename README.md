@@ -59,7 +59,7 @@ Open
 - The fanout buffers (about 5,460 in each outline, under the Liberty's fanout limit of 8) are counted but not reduced.
 - After a jump in carrier index the specification passes the special-carrier list entries below the new carrier at one per slot, but the design passes one per bin, so with bins more than 11 cycles apart a listed carrier just after a jump can be taken as a data cell. Found in an experiment outside the runs (doc/verification.rst, Not covered), not mended.
 
-Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of the first symbol after reset, which is always under hold; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own final stage reads hold at fast with both corners loaded in one session (I12 above).
+Known weaknesses: mutant survivors are listed with their reasons in doc/verification.rst; the design does not take the scattered pilots of the first symbol after reset; IR drop assumes ideal supplies at the TopMetal1 pins; DRC runs the kit's main rules only and there is no fill density check; the flow's own final stage reads hold at fast with both corners loaded in one session (I12 above).
 
 The RTL files and design.json have not changed since commit 456f7b1, whose nine mends after the freeze at 0660cd4 are named with their failing checks in runs/rebuild_09.rst. No ECO script or metal-change patch of an earlier layout exists beside the flow: rebuild_09 is a full run from the RTL. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
