@@ -136,6 +136,19 @@ proc report_clock_windows {title} {
 }
 
 # clk's register clock pins, with their slow and fast arrivals: database pin -> {slow fast}
+# a buffer taken out of a clock net: its loads move to its input net
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst getFirstOutput] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 proc register_arrivals {} {
   set arrivals {}
   foreach pin [register_clock_pins clk] { dict set arrivals [sta::sta_to_db_pin $pin] [arrival $pin] }

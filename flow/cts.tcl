@@ -104,6 +104,75 @@ foreach net [clock_nets] {
 puts "split $split clock leaves"
 refresh
 
+# Delay strings against the tree's floor. The builder balances its subtrees on its own estimates, which do
+# not see the repeaters that repair_clock_nets puts on long clock wires afterwards. On the base at commit
+# 99e6980 the 36 registers with no string above them (u_fdi's output registers, whose gate and registers
+# stand on both sides of a macro row) arrived about 1.2 ns before the rest, which carried 1.56 ns of
+# strings on average, and the balance rounds then padded those 36 by up to 1.4 ns to the others' level
+# (clk's mean 4.98 ns at slow). Each string member, from the root down, is taken out while the latest
+# register below it stays at or after the latest register without a string above it, at both corners;
+# the balance rounds below then bring the early branches up to the new level.
+proc under_string {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set arrivals [register_arrivals]
+array unset below_cache
+set floor_slow 0.0
+set floor_fast 0.0
+set free 0
+dict for {iterm pair} $arrivals {
+  if {[under_string $iterm]} continue
+  set floor_slow [expr {max($floor_slow, [lindex $pair 0])}]
+  set floor_fast [expr {max($floor_fast, [lindex $pair 1])}]
+  incr free
+}
+if {!$free} { error "every clk register has a delay string above it, so the tree has no floor" }
+set members {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_*_clk [$inst getName]]} continue
+  lappend members [list $inst [lindex [arrival [get_pins [$inst getName]/A]] 0]]
+}
+set trimmed 0
+foreach entry [lsort -real -index 1 $members] {
+  set inst [lindex $entry 0]
+  set name [$inst getName]
+  lassign [arrival [get_pins $name/A]] in_slow in_fast
+  lassign [arrival [get_pins $name/X]] out_slow out_fast
+  set step_slow [expr {$out_slow - $in_slow}]
+  set step_fast [expr {$out_fast - $in_fast}]
+  set below [registers_below $inst]
+  if {![llength $below]} continue
+  set latest_slow 0.0
+  set latest_fast 0.0
+  foreach pin $below {
+    lassign [dict get $arrivals $pin] slow fast
+    set latest_slow [expr {max($latest_slow, $slow)}]
+    set latest_fast [expr {max($latest_fast, $fast)}]
+  }
+  if {$latest_slow - $step_slow < $floor_slow || $latest_fast - $step_fast < $floor_fast} continue
+  foreach pin $below {
+    lassign [dict get $arrivals $pin] slow fast
+    dict set arrivals $pin [list [expr {$slow - $step_slow}] [expr {$fast - $step_fast}]]
+  }
+  bypass_buffer $inst
+  incr trimmed
+}
+puts [format "%d registers without a delay string, latest at %.3f / %.3f ns; %d of %d string members taken out" \
+  $free $floor_slow $floor_fast $trimmed [llength $members]]
+refresh
+
 # clock tree as nets and their loads, through buffers and gates, with the slow arrival at every register below
 proc is_tree_cell {inst} {
   string match {sg13g2_[bs][ul][fg]*} [[$inst getMaster] getName]

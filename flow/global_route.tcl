@@ -114,19 +114,6 @@ proc add_clock_buffer {loads master name x y} {
   return $inst
 }
 
-# a buffer taken out of a clock net: its loads move to its input net
-proc bypass_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst getFirstOutput] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 # the delay buffers that the tree stage put at an SRAM clock pin, nearest the pin first
 proc pin_delays {name} {
   global block
