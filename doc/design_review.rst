@@ -108,12 +108,12 @@ The implementation of the base outline was reviewed against the plan after its f
      - The tree was built with each clock gate as a plain sink, and a routed-stage ECO put buf_8 beside 14 gates. At sign-off clk's skew was 2.57 ns at slow and 76 clock pins were over 150 ps at typical (worst 587 ps), on leaf nets that ran round the pilot history.
      - high
      - No logic band north of the array, so no leaf spans a macro. Each gate is placed among its registers before the tree, and the builder balances each gated subtree with the gate's insertion delay. The register skew bar is in the clock plan, and scripts/check_clocks.py measures it. No routed-stage ECO touches the clock trees.
-     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage). Sign-off clocks passes in rebuild_02 (33 clock pins over 150 ps at typical in rebuild_01, on trunk nets that runs/cts_base_03.rst removes). scripts/check_clocks.py fails the register skew bar in all four rebuilds: 0.99 / 0.51 ns (rebuild_01), 1.25 / 0.52 ns (rebuild_02), with late registers trimmed on the global routes 1.10 / 0.47 ns (rebuild_03), and with the builder's delay strings gathered at their driver 1.05 / 0.45 ns (rebuild_04, not adopted: its reduced outline failed sign-off's port skew), against 0.80 and 0.40; the reduced outline 1.94 / 1.04 ns in rebuild_03 and 1.90 / 1.02 ns in rebuild_04. The late tail sits under clock gates that serve both sides of a macro row (runs/rebuild_04.rst). With the delay above such a gate moved below its other branches and the tree's inner nets routed at twice the spacing, rebuild_05 read 0.90 / 0.53 ns on the base and 0.92 / 0.46 ns on the reduced outline (runs/rebuild_05.rst), but was not adopted: its base failed sign-off on an antenna net of the ECO rounds, and rebuild_06, which gave the ECO rounds a wire limit for it, failed setup on the reduced outline (runs/rebuild_06.rst). rebuild_07, the adopted flow, is rebuild_05's with the antenna net mended by a buffer resize: both outlines SIGNOFF PASS, register skew 0.900 / 0.532 ns on the base and 0.924 / 0.464 ns on the reduced outline. The base's tail and its three short SRAMs are behind one crossing of the macro rows that routed down to Metal2 25 times beside the signal nets' track changes, with two dozen clock nets side by side in each column gap (runs/rebuild_07.rst). Open, in signoff/pending.
+     - cts_base_02 (skew 0.63 / 0.36 ns against 1.47 / 0.95 at the tree stage). Sign-off clocks passes in rebuild_02 (33 clock pins over 150 ps at typical in rebuild_01, on trunk nets that runs/cts_base_03.rst removes). scripts/check_clocks.py fails the register skew bar in all four rebuilds: 0.99 / 0.51 ns (rebuild_01), 1.25 / 0.52 ns (rebuild_02), with late registers trimmed on the global routes 1.10 / 0.47 ns (rebuild_03), and with the builder's delay strings gathered at their driver 1.05 / 0.45 ns (rebuild_04, not adopted: its reduced outline failed sign-off's port skew), against 0.80 and 0.40; the reduced outline 1.94 / 1.04 ns in rebuild_03 and 1.90 / 1.02 ns in rebuild_04. The late tail sits under clock gates that serve both sides of a macro row (runs/rebuild_04.rst). With the delay above such a gate moved below its other branches and the tree's inner nets routed at twice the spacing, rebuild_05 read 0.90 / 0.53 ns on the base and 0.92 / 0.46 ns on the reduced outline (runs/rebuild_05.rst), but was not adopted: its base failed sign-off on an antenna net of the ECO rounds, and rebuild_06, which gave the ECO rounds a wire limit for it, failed setup on the reduced outline (runs/rebuild_06.rst). rebuild_07, the adopted flow, is rebuild_05's with the antenna net mended by a buffer resize: both outlines SIGNOFF PASS, register skew 0.900 / 0.532 ns on the base and 0.924 / 0.464 ns on the reduced outline. The base's tail and its three short SRAMs are behind one crossing of the macro rows that routed down to Metal2 25 times beside the signal nets' track changes, with two dozen clock nets side by side in each column gap (runs/rebuild_07.rst). rebuild_09 brought the base inside both bars (0.620 / 0.226 ns), and rebuild_10, with the builder's delay strings trimmed against the tree's floor, reads 0.618 / 0.248 ns on the base and 0.564 / 0.209 ns on the reduced outline, inside both bars in both (runs/rebuild_10.rst). The register skew is met; the base's other clock-plan items are open under I3 and in signoff/pending.
    * - I3
      - 8 of 16 SRAM clock pins were outside 0.6 to 1.0 ns early at slow and 5 under 0.35 ns at fast, and the clock ECO buffered 765 SRAM pins.
      - high
      - The window is derived again from the macros' Liberty at slow and fast (clock plan), against every register at the SRAM's pins. Each SRAM clock is a tap of the tree aimed 1.2 ns ahead of its registers' mean at slow, with a buffer beside pins more than 250 um from the tap, and tuned on the global routes.
-     - rebuild_01: every SRAM inside the window at both corners, no hold buffer on an SRAM pin. rebuild_02: 14 of 16 inside; the pilot history leads its earliest register by 0.763 ns at slow (0.81 needed) and 0.312 ns at fast (0.33), the previous-cell store by 0.271 ns at fast (0.32), and 22 hold buffers drive SRAM pins. rebuild_03: the same two SRAMs up to 0.06 ns short, 11 hold buffers on SRAM pins; the reduced outline has 5 SRAMs short (down to 0.16 ns at fast against 0.33). rebuild_04 (not adopted): one SRAM of the base short (u_mer.u_sum_0, 0.774 ns at slow), eleven of the reduced outline. rebuild_05 (not adopted): three of each outline short, the pilot history down to 0.632 / 0.204 ns in the base; the taps are tuned on global-route estimates, which do not see the spacing rule on the tree's inner nets. rebuild_07 (adopted): the same three of each outline short; in the base all three are behind the crossing net13536, whose routed delay doubled (0.147 to 0.304 ns at slow), and 21 hold buffers drive SRAM pins (17 in the reduced outline). Open.
+     - rebuild_01: every SRAM inside the window at both corners, no hold buffer on an SRAM pin. rebuild_02: 14 of 16 inside; the pilot history leads its earliest register by 0.763 ns at slow (0.81 needed) and 0.312 ns at fast (0.33), the previous-cell store by 0.271 ns at fast (0.32), and 22 hold buffers drive SRAM pins. rebuild_03: the same two SRAMs up to 0.06 ns short, 11 hold buffers on SRAM pins; the reduced outline has 5 SRAMs short (down to 0.16 ns at fast against 0.33). rebuild_04 (not adopted): one SRAM of the base short (u_mer.u_sum_0, 0.774 ns at slow), eleven of the reduced outline. rebuild_05 (not adopted): three of each outline short, the pilot history down to 0.632 / 0.204 ns in the base; the taps are tuned on global-route estimates, which do not see the spacing rule on the tree's inner nets. rebuild_07 (adopted): the same three of each outline short; in the base all three are behind the crossing net13536, whose routed delay doubled (0.147 to 0.304 ns at slow), and 21 hold buffers drive SRAM pins (17 in the reduced outline). rebuild_10: every SRAM of the reduced outline inside its window; in the base u_fdi.u_buffer_1 0.750 ns at slow and 0.312 ns at fast, short by 0.060 and 0.018 ns, after the tuning on the global routes put three delay buffers at its pin, and s_axi_aclk +0.314 ns from clk's mean at slow against 0.3 (runs/rebuild_10.rst). Open for the base.
    * - I4
      - 7 byte-mask pins of the pilot history broke the SRAM's 0.595 ns slew limit after routing, each driven by a buf_1 of placement repair, and no design-rule repair ran on the routed database.
      - medium
@@ -128,7 +128,7 @@ The implementation of the base outline was reviewed against the plan after its f
      - Cell area grew from 0.737 mm2 after scan insertion to 1.052 mm2 at the end (+43%), with 1,157 balance buffers in the tree and 765 SRAM pin buffers.
      - medium
      - The tree change removes most balance buffers and the SRAM pin buffers. scripts/added_cells.py counts added cells by cause and long-wire buffers by the bus they serve.
-     - rebuild_01 and rebuild_02 (breakdown of added cells in their records). Balance buffers fell from 1,157 to 521; the SRAM pin buffers are gone; the long-wire and fanout buffers, which follow the netlist and the array, were not reduced (6,359 and 5,403 in rebuild_03's base, 6,328 and 5,426 in its reduced outline; 6,434 and 5,405, 6,420 and 5,431 in rebuild_07). Open.
+     - rebuild_01 and rebuild_02 (breakdown of added cells in their records). Balance buffers fell from 1,157 to 521; the SRAM pin buffers are gone; the long-wire and fanout buffers, which follow the netlist and the array, were not reduced up to rebuild_07 (6,359 and 5,403 in rebuild_03's base, 6,328 and 5,426 in its reduced outline; 6,434 and 5,405, 6,420 and 5,431 in rebuild_07). rebuild_08 took the long-wire buffers to 2,904 and 2,795 with the derived repeater distance, and rebuild_10 the fanout buffers to 4,187 and 4,189 with the flow's own fanout trees: 12,961 and 12,147 cells added in all, under the 15,000 target (runs/rebuild_10.rst). Closed.
    * - I7
      - Two mutant survivors had no known reason, and the testbench left 12 cells per checked mode 3 symbol unjudged because the update order of the Nc-1 column was open.
      - medium
@@ -138,12 +138,12 @@ The implementation of the base outline was reviewed against the plan after its f
      - clk reaches its registers 5.39 ns after the pin at slow in the base and 4.82 ns in the reduced outline (hand-off SDC of rebuild_07), half the 11.186 ns period. 5% on-chip variation then costs about 0.27 ns on each side of every path, and chip integration absorbs the latency at the fe_ and dm_ ports.
      - medium
      - The clock plan derives the least insertion delay (scripts/latency_floor.py: repeated sg13g2_buf_16 at 0.295 ns/mm on Metal4 and 0.211 ns/mm on Metal5 at slow over the route from the pin to the farthest register, plus gate, subtree root and leaf): 2.53 ns in the base, 2.45 ns in the reduced outline, so the target stays 4.0 ns. Clock wires are cut at the derived 770 um instead of 500 um, which shortened the root chain.
-     - rebuild_08: 5.392 ns in the base and 4.545 ns in the reduced outline (scripts/check_clocks.py on the final databases). Open: not met. Traced in the run record: the tree's root stands at the array's middle, gated branches cross the macro rows twice, and the builder's delay strings and the balance buffers bring every register to the latest branch; a tree built to 4.0 ns needs the designed trunk of I9.
+     - rebuild_08: 5.392 ns in the base and 4.545 ns in the reduced outline (scripts/check_clocks.py on the final databases), not met; the builder's delay strings and the balance buffers brought every register to the latest branch. rebuild_10 trims the strings against the tree's floor, the latest register with no string above it: 3.857 ns and 3.360 ns (runs/rebuild_10.rst). Closed.
    * - I9
      - The tree builder sends each branch across the macro rows on its own: 22 to 31 clock nets share each column gap and the array's west edge, and net13536, the crossing behind the base's late tail and its three short SRAMs, routed at 0.304 ns against 0.147 ns on the global routes (runs/rebuild_07.rst).
      - high
      - Planned: a designed trunk, written as a script that finds the gaps, rows and sinks by query: one trunk down the west stripe, one branch along each channel, one clock net per column gap and row crossing, routed with its own non-default rule on Metal4 and Metal5, with the leaf clusters built under it. Each crossing's routed delay is to lie within 10% of its global-route estimate.
-     - No run. Open: not attempted; rebuild_08 traced where the latency goes and names this trunk as the next step.
+     - No run. Open: not attempted. rebuild_08 traced where the latency goes and named this trunk as the next step; rebuild_10 meets the insertion-delay target of I8 without it, and the base's clock plan still misses on s_axi_aclk's offset and one SRAM's advance.
    * - I10
      - The clock costs about half of the block's power: 12.61 of 25.64 mW at typical on the workload run in the base, 11.56 of 24.62 mW in the reduced outline (rebuild_07 sign-off).
      - medium
@@ -153,7 +153,7 @@ The implementation of the base outline was reviewed against the plan after its f
      - Placement and global-route repair cut wires at 400 um, which gives 6,434 long-wire buffers in the base, and one tie cell stands at each constant pin (2,228, mostly the SRAMs' BIST and mask pins and the reset pins of registers without a reset). 20,002 cells are added after scan insertion in the base, 20,192 in the reduced outline, and standard-cell area ends at 1,047,803 and 1,048,299 um2.
      - medium
      - Repeater distance derived per layer (scripts/repeater_distance.py, specification, Repeaters and tie cells): design repair uses 1,120 um, the figure for the flow's signal wire values. One tie cell serves up to eight pins within 40 um. Placement density read by region (scripts/density_regions.py, specification, Floorplan).
-     - rebuild_08: long-wire buffers 2,904 / 2,795, tie cells 314 / 314; cells added 15,163 (base, target 15,000 missed by 163) and 14,365 (reduced, met); cell area 936,132 and 927,470 um2 (met). Open for the base: 247 more antenna diodes and 359 more clock-tree cells took back part of the gain.
+     - rebuild_08: long-wire buffers 2,904 / 2,795, tie cells 314 / 314; cells added 15,163 (base, target 15,000 missed by 163) and 14,365 (reduced, met); cell area 936,132 and 927,470 um2 (met). 247 more antenna diodes and 359 more clock-tree cells took back part of the gain in the base. rebuild_10, with the flow's fanout trees and the trimmed delay strings: cells added 12,961 and 12,147, cell area 921,490 and 907,610 um2 (runs/rebuild_10.rst). Closed.
    * - I12
      - The flow's own extraction reads hold at fast +0.016 ns (base) and +0.030 ns (reduced outline) where sign-off reads +0.073 and +0.065 ns. The repairs act on the flow's figures, so a pessimistic flow buys hold buffers (2,365 in the base).
      - medium

@@ -55,9 +55,9 @@ Clocks
 
 clk is the 89.40 MHz core clock, eleven times the 512/63 MHz FFT sample clock. s_axi_aclk must be clk divided by two, with its rising edges aligned with clk's, because the block times the two as synchronous clocks and has no synchronizer on the register path. The block tolerates a skew between the clk and s_axi_aclk pins of up to 0.5 ns either way at every corner: the constraints carry that skew as extra uncertainty between the two clocks, for setup and for hold. The integration must keep the skew at the pins within that window. Inside the block, the s_axi_aclk tree is built to the latency of the clk tree, so the window applies at the pins and not at the registers.
 
-Both trees start at the north pins and reach the registers after the insertion delays below, which are the mean arrivals of each outline's routed database in rebuild_09 (runs), as its hand-off SDC states them. The SDC of each outline states its own. Chip clock tree synthesis should take these figures as the insertion delay of the two clock pins, because the port budgets of the neighbors count from them. The earliest and latest clock tree paths in the timing models are the extremes of single sinks, the SRAM clock pins among them, which are deliberately early (specification, Clock plan).
+Both trees start at the north pins and reach the registers after the insertion delays below, which are the mean arrivals of each outline's routed database in rebuild_10 (runs), as its hand-off SDC states them. The SDC of each outline states its own. Chip clock tree synthesis should take these figures as the insertion delay of the two clock pins, because the port budgets of the neighbors count from them. The earliest and latest clock tree paths in the timing models are the extremes of single sinks, the SRAM clock pins among them, which are deliberately early (specification, Clock plan).
 
-.. list-table:: Mean clock arrival at the registers (ns), rebuild_09
+.. list-table:: Mean clock arrival at the registers (ns), rebuild_10
    :header-rows: 1
 
    * - Clock
@@ -68,19 +68,19 @@ Both trees start at the north pins and reach the registers after the insertion d
      - Reduced, typical
      - Reduced, fast
    * - clk
-     - 4.842
-     - 3.075
-     - 2.088
-     - 4.779
-     - 3.039
-     - 2.060
-   * - s_axi_aclk
-     - 5.250
-     - 3.282
-     - 2.232
-     - 5.030
-     - 3.144
+     - 3.817
+     - 2.450
+     - 1.671
+     - 3.325
      - 2.134
+     - 1.454
+   * - s_axi_aclk
+     - 4.144
+     - 2.598
+     - 1.767
+     - 3.538
+     - 2.218
+     - 1.504
 
 Resets
 ------

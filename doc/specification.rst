@@ -243,9 +243,11 @@ clk's tree serves the whole block, from the north pin down the west stripe and e
 
 Every leaf buffer drives at most eight sinks, the fanout limit of the kit's Liberty, and every port register is placed near its pin so that port budgets count from the mean arrival.
 
-Insertion delay. A balanced tree brings every register to the arrival of the farthest, so the least mean insertion delay that an outline allows is the delay to its farthest register: the route from the clock pin, repeated at the best distance on the trunk layers, plus the stages that a gated register has below the trunk (scripts/latency_floor.py on the placed database). At the slow corner, repeated sg13g2_buf_16 give 0.295 ns/mm on Metal4 (vertical) and 0.211 ns/mm on Metal5 (horizontal) (Repeaters and tie cells). The clock pin stands at the north edge 120 um from the west corner, and the farthest register, in the south-east corner of the macro array, lies 2,906 um across and 4,384 um down in the base outline (1.907 ns of route) and 2,544 um across and 4,377 um down in the reduced outline (1.828 ns). Below the trunk, the clock gate (sg13g2_slgcp_1 into a sg13g2_buf_16, 0.289 ns), the subtree's root (sg13g2_buf_16 into eight sg13g2_buf_8 over 200 um, 0.198 ns) and a leaf (sg13g2_buf_8 into eight register clock pins over 100 um, 0.137 ns) add 0.624 ns. The least insertion delay is therefore 2.53 ns in the base and 2.45 ns in the reduced outline, and the target for clk's mean register arrival at slow is 4.0 ns in both, above that least delay plus 30% (3.29 and 3.19 ns). The tree that the flow builds does not meet it (runs, rebuild_08): its root stands at the array's middle, gated branches cross the macro rows twice, and the builder's delay strings and the flow's balance buffers bring every register to the latest branch.
+Insertion delay. A balanced tree brings every register to the arrival of the farthest, so the least mean insertion delay that an outline allows is the delay to its farthest register: the route from the clock pin, repeated at the best distance on the trunk layers, plus the stages that a gated register has below the trunk (scripts/latency_floor.py on the placed database). At the slow corner, repeated sg13g2_buf_16 give 0.295 ns/mm on Metal4 (vertical) and 0.211 ns/mm on Metal5 (horizontal) (Repeaters and tie cells). The clock pin stands at the north edge 120 um from the west corner, and the farthest register, in the south-east corner of the macro array, lies 2,906 um across and 4,384 um down in the base outline (1.907 ns of route) and 2,544 um across and 4,377 um down in the reduced outline (1.828 ns). Below the trunk, the clock gate (sg13g2_slgcp_1 into a sg13g2_buf_16, 0.289 ns), the subtree's root (sg13g2_buf_16 into eight sg13g2_buf_8 over 200 um, 0.198 ns) and a leaf (sg13g2_buf_8 into eight register clock pins over 100 um, 0.137 ns) add 0.624 ns. The least insertion delay is therefore 2.53 ns in the base and 2.45 ns in the reduced outline, and the target for clk's mean register arrival at slow is 4.0 ns in both, above that least delay plus 30% (3.29 and 3.19 ns). The tree meets it in both outlines since its delay strings are trimmed against the tree's floor (Delay strings, below): 3.86 ns in the base and 3.36 ns in the reduced outline, routed (runs, rebuild_10). Its root still stands at the array's middle, and gated branches still cross the macro rows twice.
 
 Clock power. Two resizes follow the tree builder, before balancing. The builder makes its latency-balancing delay strings of its root buffer, sg13g2_buf_16; a string member whose one load is the next member, at the same point, becomes sg13g2_buf_2, which gives about the same delay into such a load for an eighth of the internal energy at typical (0.019 against 0.143 pJ a cycle, the kit's Liberty). The builder also takes sg13g2_buf_16 for most levels of the gated subtrees; one whose net loads at most 0.15 pF becomes sg13g2_buf_8, which gives 0.08 ns of transition at typical at that load, about half the sign-off bar, for half the internal energy. The balance rounds then even out the added delay.
+
+Delay strings. The builder balances its subtrees with delay strings on its own estimates, before the resizes above and the repeaters that the flow puts on long clock wires. Measured after those steps, the registers with no string above them are the earliest of the tree rather than its reference: on the base's placement at commit 99e6980 the 36 output registers of the frequency deinterleaver, whose gate and registers stand on both sides of a macro row, arrived about 1.2 ns before the rest, which carried 1.56 ns of strings on average, and the balance rounds padded them by up to 1.4 ns. After the resizes, each string member, from the root down, is taken out while the latest register below it stays at or after the latest register without a string above it, at both corners, and the balance rounds then bring the early branches up. On that placement clk's mean arrival at slow fell from 4.98 to 4.14 ns at the tree stage, and the spread from 0.40 / 0.24 to 0.35 / 0.19 ns (slow / fast).
 
 The tree is built and balanced on placement estimates, and routing moves the arrivals: in rebuild_02 the spread of clk's registers was 0.78 / 0.40 ns (slow / fast) at the tree stage, 0.84 / 0.43 ns on the global routes and 1.25 / 0.52 ns routed. Two corrections therefore follow on the global routes, before timing repair there. First, clk's late registers are brought into a window above the 0.5th percentile of the arrivals by taking out the tree stage's delay cells above them, nearest the register first, as long as every register below such a cell stays at or above the median at both corners. The window is the skew bar less the spread of the registers' own growth from the global routes to the routed database (1st to 99th percentile in rebuild_02: 0.34 ns at slow, 0.19 ns at fast), so 0.45 ns at slow and 0.20 ns at fast. Second, each SRAM clock is measured against its registers and moved to its advance, and s_axi_aclk's root delay is sized again.
 
@@ -333,27 +335,27 @@ The reduced outline is cut from the base outline's database after scan stitching
      - Reduced outline
    * - Die
      - 3292.32 x 4600.26 um
-     - 2941.92 x 4600.26 um
+     - 2941.44 x 4600.26 um
    * - Core
      - 3273.12 x 4585.14 um
-     - 2922.72 x 4585.14 um
+     - 2922.24 x 4585.14 um
    * - Starting utilization
      - 50%
      - 56%
    * - West stripe
      - 819.7 um
-     - 469.3 um
+     - 468.8 um
    * - TopMetal1 straps, VDD and VSS
      - 43 and 44
      - 38 and 39
 
 The other items are sized as in the base outline, by the same rules:
 
-* The macro array keeps its rows, columns, orientations and gaps. It stays flush with the east core edge, so it moves 350.4 um west with that edge.
+* The macro array keeps its rows, columns, orientations and gaps. It stays flush with the east core edge, so it moves 350.9 um west with that edge.
 * The channel heights follow from the core height alone, so they are the base's (731.2, 424.8 and 260.4 um).
-* The west stripe gives up the whole 350.4 um. The 469.3 um that remain still exceed the 288 um that channel 1's bus needs to turn north or south.
+* The west stripe gives up the whole 350.9 um. The 468.8 um that remain still exceed the 288 um that channel 1's bus needs to turn north or south.
 * The grid is generated again on the new rows. The TopMetal1 straps keep their pitch and offset from the west core edge, so the reduced outline has the base's straps less the five easternmost pairs. The Metal5 straps of each macro are placed relative to the macro and move with it.
-* The clock trees are built again on the new placement, to the same fanout limit, SRAM clock advance and s_axi_aclk offset. Their trunks still start at the base's clock pins and run down the stripe, which is now 350.4 um narrower, while the runs east along the channels keep their length.
+* The clock trees are built again on the new placement, to the same fanout limit, SRAM clock advance and s_axi_aclk offset. Their trunks still start at the base's clock pins and run down the stripe, which is now 350.9 um narrower, while the runs east along the channels keep their length.
 
 No pin lies on the east edge. The north and south pins end within 1.95 mm of the west corner, inside the western two thirds (1.96 mm) of the reduced edges.
 
@@ -407,6 +409,8 @@ between two sg13g2_buf_16 whose steady transition at typical, the corner at whic
 slew (150 ps), stays within two thirds of that bar. Two thirds is the margin that the flow keeps on the
 SRAM pins' limits for the growth from estimates to routed wires. That length is 770 um; the least delay on
 Metal4 lies at 1,070 um, where the transition at typical is 0.16 ns.
+
+Nets with more than eight loads get their buffer trees from the flow, ahead of design repair. The loads nearest the driver stay on it, and the rest are split by place, in halves along the wider side of their spread, into groups of eight behind a sg13g2_buf_1 at each group's centre, as few groups as leave the driver eight loads. A driver left with more than eight loads is split again one level up. Design repair alone met the fanout limit with about 5.5 loads a buffer (5,483 buffers on the base's placement at commit 3d56035, where full groups need 4,025), and the flow's trees took 4,176 on the same placement.
 
 Synthesis leaves one tie-low and one tie-high cell, and the placement repair first puts a tie cell at each
 constant pin (2,228 in the base outline, most of them the SRAMs' BIST and mask pins). One tie cell then

@@ -161,7 +161,7 @@ The testbench takes these readings where the specification leaves a choice.
 Mutants
 -------
 
-Mutation testing (``signoff run signoff/busselton_mer.toml --only mutants``) draws 30 mutants over all modules and 20 in control logic. The testbench catches 26 of the 30 and 15 of the 20. The survivors of the overall draw are listed below.
+Mutation testing (``signoff run signoff/busselton_mer.toml --only mutants``) draws 30 mutants over all modules and 20 in control logic. The testbench catches 26 of the 30 and 16 of the 20. The survivors of the overall draw are listed below.
 
 .. list-table:: Survivors of the overall draw
    :header-rows: 1

@@ -375,3 +375,39 @@ One row for each run of the flow that decided something. Timing is at the slow c
      - 0
      - DRC and LVS clean, no antenna net; SIGNOFF PASS; clock power 8.20 mW
      - 941,441
+   * - rebuild_10 placement repair, base (trials)
+     - 3d56035
+     - placement repair
+     - +0.088
+     - 
+     - 
+     - 
+     - 
+     - 81,369 added (fanout groups of sg13g2_buf_1; 86,821 with sg13g2_buf_2, 89,757 with design repair alone)
+   * - rebuild_10 tree stage, base (trials)
+     - 99e6980
+     - tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clk mean 4.982 ns with the strings as built, 4.493 ns with the first trim form, 4.138 ns with the adopted form
+   * - rebuild_10, base (adopted)
+     - f9af0a8
+     - full sign-off run
+     - +0.288
+     - 0.000
+     - +0.065
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS; clk mean 3.857 ns; 12,961 cells added
+     - 921,490
+   * - rebuild_10, reduced (adopted)
+     - f9af0a8
+     - full sign-off run
+     - +0.280
+     - 0.000
+     - +0.061
+     - 0
+     - DRC and LVS clean, no antenna net; SIGNOFF PASS; own clock check passes; clk mean 3.360 ns; 12,147 cells added
+     - 907,610

@@ -67,7 +67,7 @@ names = ["s_axi_wdata[31]"]
 reason = "no writable register or window word has a bit 31"
 
 # reduced outline for stepping B: the base's 4585.14 um core height, the east edge moved in to 56%
-# starting utilization (7.503 mm2 of cells and macros over a 2922.72 um core width), a 2.94 x 4.60 mm die
+# starting utilization (7.503 mm2 of cells and macros over a 2922.24 um core width), a 2.94 x 4.60 mm die
 [[goal]]
 figure = "die_area_um2"
 min = 13390000
